@@ -1,0 +1,443 @@
+========================================
+Aldebaran-LDPC decoder block
+========================================
+
+``ldpc_decoder`` is one soft-escalation bit-flipping decoder of the SSD
+controller's LDPC path. It takes codewords from a flash channel pair on an
+AXI4-Stream ingest port, decodes them with hard decisions, asks the flash
+sequencer for soft data when decoding stalls, and returns the user data with
+a status on an AXI4-Stream egress port. Software configures it over APB3. The
+block is hardened flat on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C).
+
+The ports, the registers and the order of events at each shared resource are
+given in the Interface specification. This document gives the code, the
+decoding rule, the pipeline, the memories, the clocks and resets, and the
+floorplan.
+
+Code
+====
+
+The code is quasi-cyclic with 128 block columns of 128 bits (16,384 bits) and
+16 block rows of 128 checks, arranged in four groups of four rows. Each
+column has exactly one circulant in each group. The circulant of column j in
+group g sits in block row 4g + r(g, j) with shift s(g, j), where r is 0 to 3
+and s is 0 to 127. Bit i of column j takes part in check (i + s(g, j)) mod 128
+of that block row, so every bit is in four checks.
+
+The table of r and s is made once by the reference model's generator from a
+fixed seed. Every block row holds exactly 32 columns, and the graph has no
+4-cycle: for two columns j and k that share a block row in group a and a
+block row in group b, s(a, j) - s(a, k) differs from s(b, j) - s(b, k)
+modulo 128. The seed is also chosen so that, in some group, column 0 shares a
+row with column 127 and with column 126, so that the wrap-around corrections
+of the flip loop are exercised. The table is committed as
+``rtl/ldpc_code_table.svh`` with its generator.
+
+Each group's four rows add up to the all-ones vector, so H has rank 2045 at
+most. Columns 0 to 111 are user data and metadata (14,336 bits, 1,792 bytes).
+Columns 112 to 127 hold parity. Three parity positions are free, and the
+encoder of the reference model sets them to zero.
+
+Decoding rule
+=============
+
+A decode is a syndrome pass followed by iterations.
+
+The syndrome pass clears the syndrome bank (16 rows of 128 bits), sets the
+decision d of every bit to its hard bit h, and adds the hard bits of every
+column into the bank: bit i of column j toggles bank row 4g + r(g, j), bit
+(i + s(g, j)) mod 128, for each group g.
+
+Each iteration visits columns 0 to 127 in order. For bit i of column j, the
+count u is the number of its four checks that are unsatisfied, that is the
+sum over g of bank bit (i + s(g, j)) mod 128 of row 4g + r(g, j), with the
+flips of every earlier column already in the bank. The metric is
+
+* E = u + w when d differs from h,
+* E = u - w when d equals h,
+
+and the bit flips when E is at least the iteration's threshold T, a 4-bit
+signed value. A flip inverts d and toggles the bit's four checks before the
+next column is judged.
+
+The weight w is 1 in the hard phase. In the soft phase it is the 2-bit entry
+of the weight table at index 4h + 2s1 + s0, where s1 and s0 are the bit's two
+soft bits (ingest planes 2 and 1).
+
+Samples, bands and thresholds
+-----------------------------
+
+The syndrome weight W is the number of ones in the bank. It is sampled once
+for each iteration that follows:
+
+* sample 0 is the bank after the syndrome pass and sets iteration 1,
+* sample k, for k of 1 or more, is the bank once the flips of column 111 of
+  iteration k are in it, and sets iteration k + 1.
+
+Samples are taken only for iterations that will run: sample k exists for k
+below the iteration limit L.
+
+The three weight bounds B1, B2 and B3 (12 bits each) split W into bands. The
+band is the number of bounds that W reaches (W >= B), 0 to 3. The hard-phase
+and soft-phase threshold tables each hold four thresholds, one per band.
+Iteration k + 1 uses T = table[band of sample k], from the soft-phase table
+if the soft phase has begun by sample k and from the hard-phase table
+otherwise.
+
+Soft phase
+----------
+
+The soft phase begins at the first sample at which both soft planes of the
+codeword are complete (the Interface specification gives the cycle rule). From
+the iteration that this sample sets, every iteration uses the soft-phase
+thresholds and the weight table together, so T and w never disagree. The
+status reports that iteration as the first soft iteration F, or 0 if none
+ran.
+
+Soft request
+------------
+
+The escalation control counts consecutive samples whose weight is at or
+above the soft level (12 bits). The count is reset by a sample below the
+level. When the count reaches the soft count N (1 to 15), and no request has
+been made for this codeword, one soft read is requested. N of 0 disables
+requests. A request made at a sample stands even if the iteration that is
+running then converges.
+
+Success and failure
+-------------------
+
+The decode succeeds when the bank is all zero after the syndrome pass
+(0 iterations) or after column 127 of an iteration. It fails when the
+iteration limit L (1 to 15, a programmed 0 acts as 1) has run with a
+non-zero bank. The final weight is 0 on success and the exact weight of the
+bank after the last iteration on failure. The decision of columns 0 to 111
+is returned in both cases.
+
+Throughput and occupancy
+========================
+
+Decoder occupancy is 128 cycles for the syndrome pass, a gap of 10 cycles
+in which sample 0 is counted and turned into the first threshold, 128 cycles
+for each iteration, and a drain of 6 cycles for the last zero test. A
+codeword that converges after four iterations therefore occupies the decoder
+for 128 + 10 + 4 x 128 + 6 = 656 cycles. The requirements give 640 cycles;
+the 16 extra cycles are the gap and the drain, which follow from the single
+syndrome bank and the exact weight for iteration 1. At 1.125 GHz, 656 cycles
+for 14,336 user bits is 24.58 Gb/s.
+
+The gap and the drain are the only deviation from 640 cycles. The two
+codeword slots let the next codeword load while one decodes, and its decode
+starts in the cycle that the drain ends, so the block sustains one codeword
+per decode time.
+
+Pipeline
+========
+
+``BITS_PER_CYCLE`` is 128, so one block column is decided per cycle. Stages,
+each named by the register that it loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - M
+     - Read of the decoding slot's four planes on even cycles. The whole
+       256-bit word of each plane (two columns) is captured in the cycle
+       that it arrives.
+   * - P
+     - Column select, weight lookup and the per-bit threshold offset
+       t = T - w when d differs from h, T + w when it agrees.
+   * - S
+     - Row select from the bank and rotation by s(g, j), then the XOR of
+       the flips of column j - 2 rotated by s(g, j) - s(g, j - 2) where the
+       two columns share the row, for each group.
+   * - F
+     - In-loop correction by the flips of column j - 1 rotated by
+       s(g, j) - s(g, j - 1) where the rows match, count u, compare with t,
+       flip register.
+   * - W
+     - Flips rotated by -s(g, j) and XORed into row r(g, j) of the bank, for
+       each group.
+   * - D
+     - Decision word (two columns) written back to the decision plane on
+       odd cycles.
+
+The one-cycle loop runs from the flip register through the in-loop rotator
+of each group, the XOR with the S register, the four-input count and the
+compare, and back to the flip register. The bank lags the flip register by
+two columns: in the S stage of column j the flip register holds column
+j - 2 and the bank holds columns up to j - 3, and in the F stage the flip
+register holds column j - 1. The S stage therefore corrects for the column
+two back and the F stage for the column before. Column indices wrap, so
+column 0 of an iteration is corrected for columns 127 and 126 of the
+iteration before.
+
+Reading the bank's next state in the S stage would put the write-side and
+read-side rotators in series in one cycle, about 900 ps at SS, so it is not
+used. Every flip drives twelve rotators: four in the loop, four bypass and
+four on the write side.
+
+Both corrections are forced off, and the flip register is cleared, for the
+first column after the syndrome pass and after any gap, because the bank is
+then exact. In the syndrome pass the flip register carries the hard bits of
+each column into the write side, and the first write clears every row of the
+bank that it does not set.
+
+Schedule of one decode
+----------------------
+
+Cycle n is the clock period that ends with rising edge n + 1 of core_clk. A
+decode starts in cycle D0, an even cycle, with the first read of the
+syndrome pass. Iteration k reads word w of each plane in cycle
+I(k) + 2w, with I(1) = D0 + 138 and I(k + 1) = I(k) + 128. Column j of a pass
+that starts reading at cycle R is in stage P in cycle R + j + 2, S in
+R + j + 3, F in R + j + 4 and W in R + j + 5, and its decision word is
+written in cycle R + 2w + 7 for word w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - Bank holds the whole syndrome pass, sample 0 and zero test
+     - D0 + 133
+   * - Bank holds column 111 of iteration k, sample k
+     - I(k) + 117
+   * - Bank holds column 127 of iteration k, zero test
+     - I(k) + 133
+   * - Next decode may start (drain ends)
+     - I(k) + 134, or D0 + 134 after a zero syndrome pass
+
+The zero test flag is registered in the cycle of the bank state that it
+tests and acts in the next cycle. On success every column of iteration
+k + 1 still in flight then (macro read to write side) is squashed: from
+cycle I(k) + 134 it writes neither the bank nor the decision plane. Column 0
+of iteration k + 1 has written the bank once before that, in cycle
+I(k) + 133, and that row content is overwritten by the clearing write of the
+next syndrome pass, which comes later (D0 + 5 of the next decode, at
+I(k) + 139 or after). No decision word of iteration k + 1 is written, since
+the first is due in cycle I(k + 1) + 7. A decode never starts iteration
+L + 1, and on failure the next decode also starts at I(L) + 134.
+
+The weight of a sample is ready and turned into the next threshold within
+seven cycles of the bank state that it counts, which sets the gap after the
+syndrome pass at 10 cycles (column 0 of iteration 1 is in stage P at
+I(1) + 2 = D0 + 140, and the bank first changes again at I(1) + 5).
+
+Memories
+========
+
+Each codeword slot holds four ``fakeram7_64x256`` macros (64 words of 256
+bits, one read/write port, no write mask, 218 ps access, 50 ps setup and
+hold), one for each plane. A word holds two columns of one plane: bits 127:0
+are column 2w and bits 255:128 column 2w + 1. The macros are used only
+through ``sram_64x256``. The macro's clock to rd_out arc is unconditional,
+so read data is valid only in the cycle after a read and is captured whole in
+that cycle. The wrapper's simulation model drives X on rd_out in every other
+cycle, so any later use fails in simulation. The macros have a typical
+timing view only, so their timing carries a 10% derate, and every figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Written by
+     - Read by
+   * - Decision (D)
+     - hard load, decoder write-back on odd cycles
+     - decoder on even cycles, egress
+   * - Hard read (H)
+     - hard load
+     - decoder on even cycles
+   * - Weight 1, weight 0 (W1, W0)
+     - soft merge on odd cycles
+     - decoder on even cycles
+
+A slot is free, loading, ready, decoding, done or output. The first hard
+beat for a free slot makes it loading, and the end of its frame makes it
+ready. The decoder takes ready slots in load order. A slot is done when its
+decode ends, output while egress sends it, and free again after its last
+egress beat. The loading slot and the output slot are never the decoding
+slot, so only the decoding slot's macros are shared, and there the decoder
+reads on even cycles while the decision write-back and the soft merge write
+on odd cycles.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - core_clk
+     - 889 ps (func), 10 ns (shift)
+     - 25 ps, 8 ps
+     - everything but the register file
+   * - apb_clk
+     - 5 ns (func), 10 ns (shift)
+     - 25 ps, 8 ps
+     - register file and its side of the crossings
+
+The clocks are asynchronous to each other. The modes are func and shift
+(scan_en and test_mode at 1, both clocks at 100 MHz). Timing is signed off
+at ASAP7 SS (0.63 V, 100 C) and FF, with TT for power, and with 5% derate
+on cells and nets and 10% on the SRAMs.
+
+Each reset input passes through a synchronizer of two flip-flops in its own
+clock domain, for assertion as well as release. The synchronized reset, a
+register output, resets the domain's logic synchronously, drives
+ing_axis_tready, egr_axis_tvalid, sreq_valid and apb_pready low at the
+same edge, and forces every clock gate of its domain open, so every
+synchronous reset sees clock edges. Ports, clock-gate enables and internal
+resets therefore change only at clock edges. test_mode selects the reset
+input directly, bypassing the synchronizer, so that scan controls it. The
+synchronizer flip-flops are kept off the scan chains.
+
+Configuration is written into the register file and sent to the core as one
+bundle by a request and acknowledge handshake. The register file keeps the
+applied copy, the bundle as last applied, which the APB reset sets to the
+defaults and the apply register updates from the programmed registers. The
+bundle sent is always the applied copy. The core holds the bundle received as
+pending and takes it as active at the start of the next decode, so a codeword
+never sees half of an update. The request and acknowledge flip-flops are the
+only reset flip-flops of the crossing, and the sending data register loads
+only while its request is low.
+
+A core reset alone clears the core's bundle, frees both slots and drops
+every open frame. The core then requests the bundle, keeps
+ing_axis_tready low until it holds one, and the register file answers with
+its applied copy, so the core never runs with values that the register file
+does not show as applied. The ingest sender and the egress sink share the
+core reset: on it they abandon open frames, the sender restarts at beat 0
+with both slot credits, and the sink discards a partial frame.
+
+An APB reset alone returns the register file and its applied copy to the
+defaults. The decoder goes on with the bundle that it holds until software
+applies again. The minimum reset lengths and the port behaviour during and
+after each reset are in the Interface specification.
+
+Scan and clock gating
+=====================
+
+Every flip-flop but the reset synchronizers is on a scan chain: 15 chains on
+core_clk (scan_in and scan_out bits 0 to 14) and one on apb_clk (bit 15). No
+chain ends on a synchronizer's first stage. ASAP7 scan flip-flops have no
+reset and give only QN, so the RTL uses synchronous resets and the chains
+invert. The scan ports stand in the RTL with scan_out tied low, and the
+chains are inserted after synthesis.
+
+Clock gates (an ICG behind ``clock_gate``, test enable from scan_en) cover
+the syndrome bank, the pipeline registers, the staging registers, the egress
+buffer and the register file.
+
+Floorplan
+=========
+
+The block is a rectangle at 2:1 with its long edges north and south. Signal
+routing uses M2 to M7, and M8 and M9 carry power only.
+
+Outline
+-------
+
+The core is sized for 48% utilization at the start, counting standard cells
+and macros over the core less the eFuse keep-out. The keep-out is a square
+at the north-east corner whose side k is one third of the die height H,
+rounded up to the placement grid. With the width W = 2H and k close to H/3,
+the area left for cells is 2H^2 - H^2/9 = 17H^2/9, so
+
+   H = sqrt(9 (A_cells + A_macros) / (17 x 0.48))
+
+The eight macros take 8 x 33.25 x 46.8 = 12,449 um2. The planned 7,000 to
+7,400 um2 of standard cells give H of about 147 um and W of about 294 um.
+The floorplan script computes the outline from the synthesized netlist's
+area and prints every term. The keep-out carries a placement blockage and
+routing blockages on M1 to M7, and no M7 strap crosses it, while the M8 and
+M9 mesh passes over it.
+
+Macros
+------
+
+Slot 0's four macros lie along the south edge and slot 1's along the north
+edge, from x = 0 to about 160 um. The macro pins are on one vertical edge,
+on M4, so only R0 and MY are used. In each row, in x order, the decision
+macro (MY) and the hard macro (R0) face each other across a channel, the
+hard macro and the weight-1 macro (MY) stand back to back, and the weight-1
+and weight-0 (R0) macros face each other across a second channel. Each
+channel carries the 1,040 pins of two macros and the hold buffers of about
+530 macro inputs. The SRAM clock pins hang on the register tree after clock
+tree synthesis, which halves the hold repair at the macros.
+
+Regions
+-------
+
+The band between the macro rows holds the ingest, staging and slot port
+logic, with the ingest pins on the west edge inside that band. The syndrome
+bank, the sixteen rotators, the flip pipeline and the weight monitor lie
+between x = 160 um and x = 245 um over the full height, because they are
+wire-bound: the 128 bit positions run along one axis of that region, and
+the rotators' long wires run on the layers of that direction. The egress lies
+below the keep-out with its pins on the east edge. The APB, soft-read
+request, clock, reset and scan pins are on the south edge east of slot 0.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that stop at the
+keep-out's edge, and an M8 and M9 mesh that passes over it. Static IR drop is
+held within 2% on each rail, with 2 mW for each SRAM.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Cells
+     - 55,000 to 62,000 placed with hold repair (a ceiling of 100,000)
+   * - Area
+     - 7,000 to 7,400 um2 of standard cells, 12,449 um2 of macros, core
+       about 43,300 um2
+   * - Worst placed setup slack at SS
+     - within 5% of the period (-45 ps) at the trial netlist, met at
+       sign-off
+   * - Throughput
+     - 656 cycles a codeword at four iterations, at least 24.5 Gb/s of user
+       data
+   * - Vt mix
+     - SLVT at most 25% of cells when closed, RVT at least 35% after leakage
+       recovery
+   * - Leakage
+     - reported at TT before and after recovery, from the same workload
+
+Flip loop at SS, with 5% derate and 25 ps uncertainty, with the loop cells
+in SLVT (about 5,500 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - flip register clock to output
+     - 60
+   * - fan-out to twelve rotators
+     - 90
+   * - seven mux levels of the in-loop rotator
+     - 210
+   * - same-row gate and XOR with the S register
+     - 50
+   * - count and compare
+     - 80
+   * - wire
+     - 150
+   * - setup
+     - 20
+   * - total (693 with the 5% derate), against 889 - 25 = 864
+     - 660
