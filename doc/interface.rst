@@ -244,7 +244,7 @@ until it is transferred.
    * - 30:19
      - final weight (0 on success)
    * - 31
-     - soft read requested for this codeword
+     - a soft read was decided for this codeword (also if it was withdrawn)
 
 Soft-read request
 =================

@@ -35,8 +35,10 @@ of the flip loop are exercised. The table is committed as
 
 Each group's four rows add up to the all-ones vector, so H has rank 2045 at
 most. Columns 0 to 111 are user data and metadata (14,336 bits, 1,792 bytes).
-Columns 112 to 127 hold parity. Three parity positions are free, and the
-encoder of the reference model sets them to zero.
+Columns 112 to 127 hold parity. Three parity positions are free (bit 127
+of columns 124, 125 and 126, the positions without a pivot when the parity
+part is reduced in bit order), and the encoder of the reference model sets
+them to zero.
 
 Decoding rule
 =============
@@ -74,8 +76,9 @@ for each iteration that follows:
 * sample k, for k of 1 or more, is the bank once the flips of column 111 of
   iteration k are in it, and sets iteration k + 1.
 
-Samples are taken only for iterations that will run: sample k exists for k
-below the iteration limit L.
+Sample 0 is always taken, also when the syndrome pass leaves a zero bank.
+Sample k for k of 1 or more is taken only below the iteration limit L, also
+in an iteration that then converges.
 
 The three weight bounds B1, B2 and B3 (12 bits each) split W into bands. The
 band is the number of bounds that W reaches (W >= B), 0 to 3. The hard-phase
@@ -100,7 +103,8 @@ Soft request
 The escalation control counts consecutive samples whose weight is at or
 above the soft level (12 bits). The count is reset by a sample below the
 level. When the count reaches the soft count N (1 to 15), and no request has
-been made for this codeword, one soft read is requested. N of 0 disables
+been decided for this codeword, one soft read is requested. The weight-table
+index uses the hard bit h, not the current decision. N of 0 disables
 requests. A request made at a sample stands even if the iteration that is
 running then converges.
 
