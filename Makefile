@@ -1,0 +1,94 @@
+DESIGN := ldpc_decoder
+BUILD := build
+RTL_DIR ?= rtl
+THREADS ?= 8
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL_HEADERS = $(sort $(wildcard $(RTL_DIR)/*.svh))
+FUNC_SDC = constraints/func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+SYNTH_DIR = $(BUILD)/synth
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
+STAMP = python3 flow/stamp.py
+
+.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary clean FORCE
+all: ci-flow
+
+# stage inputs by content
+$(STAMPS)/synth.sha256: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) $(FLOW_COMMON) -- $(RTL_DIR) $(TOOL_VERSIONS)
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/scan.sha256: $(RESULTS)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(STAMPS)/place.sha256: $(RESULTS)/2_scan.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(call synthesize,$(SYNTH_DIR),$(LOGS)/1_synth.log)
+	python3 flow/cell_mix.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/vt_mix.rpt
+
+# floorplan, macros, pins, keep-out, taps and power grid
+floorplan: $(RESULTS)/1_floorplan.odb
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+# flops to scan flops
+scan: $(RESULTS)/2_scan.odb
+$(RESULTS)/2_scan.odb: $(STAMPS)/scan.sha256
+	$(call layout,flow/scan_swap.tcl,$(LOGS)/3_scan.log)
+
+# global placement, chain stitching and the placed reports
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
+	$(call layout,flow/place.tcl,$(LOGS)/4_place.log)
+	python3 flow/cell_mix.py $(RESULTS)/3_place.v > $(REPORTS)/vt_mix.rpt
+
+image: $(REPORTS)/placement.png
+$(REPORTS)/placement.png: $(RESULTS)/3_place.odb flow/image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
+	    openroad -no_splash -exit flow/image.tcl > $(LOGS)/5_image.log 2>&1
+	test -s $@
+
+check-messages: $(RESULTS)/3_place.odb
+	$(call check_messages,$(LOGS)/1_synth.log $(LOGS)/2_floorplan.log $(LOGS)/3_scan.log $(LOGS)/4_place.log \
+	    $(REPORTS)/check_setup.rpt)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 flow/check_floorplan.py --def $(RESULTS)/3_place.def --settings flow/settings.tcl \
+	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST)
+
+summary: $(RESULTS)/3_place.odb
+	python3 flow/summarize.py $(REPORTS) $(SYNTH_DIR) $(LOGS)/4_place.log | tee $(REPORTS)/summary.txt
+
+ci-flow: check-messages check-floorplan image summary
+
+# equivalence of the placed and stitched netlist with the RTL
+equivalence: $(BUILD)/equivalence/run.log
+$(BUILD)/equivalence/run.log: $(RESULTS)/3_place.odb
+	$(call equivalence,$(RESULTS)/3_place.v)
+
+# constraints and taps before routing, by the sign-off tool
+early: $(RESULTS)/3_place.odb
+	test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early

@@ -1,0 +1,164 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/lefs.tcl
+source $flow_dir/liberty.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_thread_count $place_threads
+
+# size from the synthesized netlist
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set needed [expr {($cell_area + $macro_area) / $start_utilization}]
+
+# The keep-out square is cut out of the core before the utilization is taken, so the
+# height is searched row by row until the free area holds the design at the target.
+set rows [expr {int(sqrt($needed / ($aspect_ratio - $keepout_fraction ** 2)) / $row_height) - 4}]
+while 1 {
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+    set keepout [expr {ceil($keepout_fraction * $core_height / $row_height - 1e-9) * $row_height}]
+    set free [expr {$core_width * $core_height - $keepout ** 2}]
+    set utilization [expr {($cell_area + $macro_area) / $free}]
+    if {$utilization <= $start_utilization} break
+    incr rows
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, keep-out %.3f um, free %.1f um2, utilization %.2f%%" \
+    $cell_area $macro_area [llength $macros] $core_width $core_height $keepout $free [expr {100 * $utilization}]]
+
+initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# macro rows
+# Each slot fills one long edge. fakeram7 pins sit on the left edge in R0, so MY turns
+# them right: decision and hard face across the first channel, hard and weight1 abut
+# back to back, and weight1 and weight0 face across the second channel.
+set plane_order {u_decision MY u_hard R0 u_weight1 MY u_weight0 R0}
+set slot_edge {u_slot0 south u_slot1 north}
+set macro_x {}
+set x 0.0
+foreach {plane orient} $plane_order {
+    dict set macro_x $plane $x
+    set width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
+    set x [expr {$x + $width}]
+    if {$plane in {u_decision u_weight1}} {
+        set x [expr {ceil(($x + $macro_channel) / $site_width - 1e-9) * $site_width}]
+    }
+}
+set macro_row_end $x
+foreach inst $macros {
+    set name [$inst getName]
+    set parts [split $name .]
+    set slot [lindex $parts 0]
+    set plane [lindex $parts 1]
+    if {![dict exists $slot_edge $slot] || ![dict exists $macro_x $plane]} {
+        error "floorplan: macro $name is in no slot row"
+    }
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {[dict get $slot_edge $slot] eq "south" ? 0.0 : $core_height - $height}]
+    set orient [dict get $plane_order $plane]
+    place_macro -macro_name $name -location [list [dict get $macro_x $plane] $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-28s %s at %.3f %.3f" $name $orient [dict get $macro_x $plane] $y]
+}
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
+
+# keep-out for the eFuse bank
+set keepout_x [expr {$core_width - $keepout}]
+set keepout_y [expr {$core_height - $keepout}]
+create_blockage -region [list $keepout_x $keepout_y $core_width $core_height]
+foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+        [expr {round($core_width * $dbu)}] [expr {round($core_height * $dbu)}]
+}
+# Rows that reach the keep-out, and the row just under it whose rail runs along its
+# edge, are shortened to end at it so that no rail enters it.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < round($keepout_y * $dbu) || [$box xMax] <= round($keepout_x * $dbu)} continue
+    set sites [expr {(round($keepout_x * $dbu) - [$box xMin]) / [[$row getSite] getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+# pins by interface
+set band_low [expr {$macro_height + $macro_row_halo}]
+set band_high [expr {$core_height - $macro_height - $macro_row_halo}]
+set south_start [expr {$macro_row_end + $macro_row_halo}]
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_name $port }
+}
+set_io_pin_constraint -region left:$band_low-$band_high \
+    -pin_names [port_names {ing_axis_*}]
+set_io_pin_constraint -region right:0-[expr {$keepout_y - $macro_row_halo}] \
+    -pin_names [port_names {egr_axis_*}]
+set_io_pin_constraint -region bottom:$south_start-$core_width \
+    -pin_names [port_names {apb_* sreq_* core_clk apb_clk core_rst_n apb_rst_n scan_* test_mode}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+source $flow_dir/pdn.tcl
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/power_grid_$net.rpt
+}
+
+# macro legality
+# Only macros and taps are placed here, so the macros are checked directly: fixed in
+# place, inside the core, on the site grid or abutting, clear of each other and of the keep-out.
+set core [$block getCoreArea]
+set site_dbu [expr {round($site_width * $dbu)}]
+set faults {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name lies outside the core"
+    }
+    if {[$box xMax] > round($keepout_x * $dbu) && [$box yMax] > round($keepout_y * $dbu)} {
+        lappend faults "$name enters the keep-out"
+    }
+    set abutting 0
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "$name overlaps [$other getName]"
+        }
+        if {[$box xMin] == [$other_box xMax]} { set abutting 1 }
+    }
+    if {!$abutting && [$box xMin] % $site_dbu} { lappend faults "$name is off the site grid" }
+}
+if {[llength $faults]} { error "floorplan: [join $faults {, }]" }
+
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

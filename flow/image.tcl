@@ -1,0 +1,7 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/lefs.tcl
+read_def $::env(IMAGE_DEF)
+
+# the place and route tool draws no picture, so openroad saves it without a window
+save_image -resolution 0.1 $::env(IMAGE_FILE)
