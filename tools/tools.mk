@@ -1,6 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1) $(shell $(LAYPNR) -version 2>/dev/null | head -1) \
                 $(shell $(EQCHECK) --version 2>/dev/null | head -1)
@@ -57,4 +58,9 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: $(EQUIV_BUDGET_S)"; } > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1
+endef
+
+# simulation from x: $(1) top, $(2) sources, $(3) plusargs, $(4) log
+define simulate
+$(POPPY) sim --top $(1) -nospecify --seed 1 -I $(RTL_DIR) $(2) $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
