@@ -23,7 +23,7 @@ include tools/tools.mk
 FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary clean FORCE
+.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary scan-sim reset-sim clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -90,5 +90,39 @@ early: $(RESULTS)/3_place.odb
 	test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
+# gate-level and reset simulation
+DFT = $(BUILD)/dft
+PLACED_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+    asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v empty.v)
+SRAM_MODEL = tb/models/fakeram7_64x256.sv
+
+$(RESULTS)/3_place.v $(REPORTS)/scan_chains.rpt: $(RESULTS)/3_place.odb ;
+
+# the kit has Verilog models of its RVT cells only, so LVT and SLVT cells are renamed
+# to their RVT twins, which have the same function
+$(DFT)/placed_sim.v: $(PLACED_NETLIST)
+	mkdir -p $(DFT)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+# shift through every chain
+scan-sim: $(DFT)/placed_sim.v $(SCAN_CHAINS)
+	python3 tests/scan/scan_shift.py stimulus --chains $(SCAN_CHAINS) --netlist $(PLACED_NETLIST) --out $(DFT)/scan
+	$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $< $(CELL_MODELS) $(SRAM_MODEL),\
+	    +stimulus=$(DFT)/scan/stimulus.hex +response=$(DFT)/scan/response.txt,$(DFT)/scan/sim.log)
+	python3 tests/scan/scan_shift.py compare --out $(DFT)/scan
+
+# known control outputs after each reset, on the RTL and the placed netlist
+RESET_ARGS ?=
+
+reset-sim: $(DFT)/placed_sim.v
+	mkdir -p $(DFT)/reset
+	$(call simulate,reset_tb,tests/reset/reset_tb.sv $(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL),$(RESET_ARGS),$(DFT)/reset/rtl.log)
+	grep -h "^reset_tb" $(DFT)/reset/rtl.log && grep -q "^reset_tb: PASS" $(DFT)/reset/rtl.log
+	$(call simulate,reset_tb,tests/reset/reset_tb.sv $< $(CELL_MODELS) $(SRAM_MODEL),$(RESET_ARGS),$(DFT)/reset/placed.log)
+	grep -h "^reset_tb" $(DFT)/reset/placed.log && grep -q "^reset_tb: PASS" $(DFT)/reset/placed.log
+
 clean:
-	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early
+	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT)

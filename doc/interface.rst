@@ -385,7 +385,8 @@ Resets
      - During the reset
      - After it ends
    * - core_rst_n
-     - 4 core_clk cycles
+     - 4 core_clk cycles alone; 4 apb_clk cycles (20 ns) from the assertion
+       of apb_rst_n when both are asserted together, power-up included
      - ing_axis_tready, egr_axis_tvalid and sreq_valid low from the second
        core_clk edge after assertion; open frames dropped, slots free,
        counters and sticky status cleared, bundle lost
@@ -403,7 +404,13 @@ a port changes only at an edge of its clock. A reset of one domain alone
 leaves the other running: the decoder goes on through an APB reset with the
 bundle that it holds, and the register file goes on through a core reset and
 answers the core's bundle request with its applied copy. If both resets are
-low, the core waits for the register file. No port takes a transfer while
+low, the core waits for the register file. When both are asserted together,
+power-up included, the register file's handshake flip-flops are reset only
+on the third apb_clk edge after the assertion. A core reset that ends before
+then lets the core take a bundle from a register file that is not reset yet,
+at power-up an undefined one. The core reset must therefore stay low for 4
+apb_clk cycles from the assertion of apb_rst_n, so that the core's first
+request after it is answered with the default applied copy. No port takes a transfer while
 the logic behind it is in reset. The ingest sender and the egress sink
 share core_rst_n with the block: on it they drop open frames, and the
 sender restarts at beat 0 with both credits.

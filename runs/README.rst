@@ -32,3 +32,7 @@ Records
 
 * ``first_real_netlist.rst``: the first pass of the real RTL, and the reset bypass.
 * ``check_floorplan_bad_input.rst``: the floorplan check on a tampered DEF.
+* ``scan_shift_sim.rst``: the shift through every chain of the placed netlist, and its bad
+  inputs.
+* ``reset_sim.rst``: control outputs after the resets, the unknown ``ing_axis_tready`` of the
+  placed netlist, and a bad RTL copy.
