@@ -23,7 +23,7 @@ include tools/tools.mk
 FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary scan-sim reset-sim clean FORCE
+.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary scan-sim reset-sim check-floorplan-selftest clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -63,8 +63,9 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
 
 image: $(REPORTS)/placement.png
 $(REPORTS)/placement.png: $(RESULTS)/3_place.odb flow/image.tcl
-	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/placement_full.png \
 	    openroad -no_splash -exit flow/image.tcl > $(LOGS)/5_image.log 2>&1
+	convert $(REPORTS)/placement_full.png -resize 1000x -colors 32 $@
 	test -s $@
 
 check-messages: $(RESULTS)/3_place.odb
@@ -74,6 +75,17 @@ check-messages: $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS)/3_place.def --settings flow/settings.tcl \
 	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST)
+
+# the floorplan check must fail on a macro turned away from its channel
+check-floorplan-selftest: $(RESULTS)/3_place.odb
+	mkdir -p $(BUILD)/selftest
+	sed 's/\(- u_slot0.u_decision.u_macro fakeram7_64x256 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
+	    $(RESULTS)/3_place.def > $(BUILD)/selftest/flipped.def
+	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/flipped.def
+	! python3 flow/check_floorplan.py --def $(BUILD)/selftest/flipped.def --settings flow/settings.tcl \
+	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST) \
+	    > $(BUILD)/selftest/flipped.log 2>&1
+	grep -q "MISS  macros: u_slot0.u_decision.u_macro faces its channel" $(BUILD)/selftest/flipped.log
 
 summary: $(RESULTS)/3_place.odb
 	python3 flow/summarize.py $(REPORTS) $(SYNTH_DIR) $(LOGS)/4_place.log | tee $(REPORTS)/summary.txt

@@ -52,13 +52,16 @@
   "top": "ldpc_decoder_tb",
   "files": [
    "tb/models/fakeram7_64x256.sv",
+   "tb/ldpc_tb_pkg.sv",
    "tb/ldpc_decoder_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "rtl"
+  ],
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 7,
   "plusargs": [
    "+test=workload",
    "+test=soft",
@@ -70,7 +73,8 @@
    "+test=apb_reset",
    "+test=both_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
    "+test=dr5",
-   "+test=directed"
+   "+test=directed",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/specification.rst",
