@@ -84,7 +84,7 @@ package ldpc_tb_pkg;
     static logic [127:0] expects [SETS * MAX_CODEWORDS * VARIANTS * EXPECT_LINES];
     static bundle_t bundle [SETS];
     static int size [SETS];
-    static bit loaded [SETS];
+    static bit loaded [SETS] = '{default: 1'b0};
     static string problem;
 
     // result of the last look-up or decode
