@@ -872,6 +872,7 @@ module ldpc_decoder_tb;
   int apb_reset_activity = 0;
   longint apb_done_cycle = 0;
   real apb_done_time = 0.0;
+  int apb_last_waits = 0;
   real apb_release_time = 0.0;
   bit apb_request = 1'b0;
   bit apb_client = 1'b0;
@@ -916,6 +917,7 @@ module ldpc_decoder_tb;
       end
       apb_result_data = apb_prdata;
       apb_result_error = apb_pslverr;
+      apb_last_waits = waits;
       if (waits > 0 && activity == apb_reset_activity)
         fail($sformatf("APB access to %03h took %0d wait states outside a reset", apb_request_address, waits));
       apb_psel <= 1'b0;
@@ -1542,6 +1544,7 @@ module ldpc_decoder_tb;
     bundle_t bundle;
     bundle_t other;
     bundle_t current;
+    bundle_t soft_bundle;
     int start;
     int j;
     int first;
@@ -1630,6 +1633,34 @@ module ldpc_decoder_tb;
     end
     wait_apply_idle();
     run_jobs(LIMIT, 0, vectors::size[LIMIT], current, 12000, "core_reset final traffic");
+
+    // a core reset between samples 0 and 1 of a decode that would request soft data at sample 1 (level 0,
+    // N = 2) leaves no codeword decoding, so the soft-read port must stay idle
+    soft_bundle = bundle;
+    soft_bundle.decode_ctrl = 32'h0000_0024;
+    apply_bundle(soft_bundle);
+    for (int offset = 140; offset <= 290; offset += 30) begin
+      j = make_job(LIMIT, (offset / 30) % vectors::size[LIMIT], soft_bundle);
+      submit(j);
+      wait_state(j, LOADED, 3000);
+      wait_core(offset);
+      pulse_core_reset();
+      if (jobs[j].state != LOST) fail("the decoding codeword survived a core reset");
+      for (int c = 0; c < 200; c++) begin
+        @(posedge core_clk);
+        if (sreq_valid) begin
+          fail($sformatf("sreq_valid rose %0d cycles after a core reset with no codeword decoding (%04h)", c,
+                         sreq_data));
+          break;
+        end
+      end
+      wait_ready(2000, "core reset between samples");
+    end
+    start = job_count;
+    run_jobs(LIMIT, 0, vectors::size[LIMIT], soft_bundle, 16000, "soft requests after the resets");
+    for (j = start; j < job_count; j++)
+      if (!jobs[j].request.requested)
+        fail($sformatf("core_reset: limit codeword %0d made no request at sample 1", jobs[j].index));
   endtask
 
   task automatic test_apb_reset();
@@ -1661,6 +1692,20 @@ module ldpc_decoder_tb;
     join
     read_register(REG_DECODE_CTRL, value);
     if (value != DEFAULTS.decode_ctrl) fail($sformatf("DECODE_CTRL after the reset reads %08h", value));
+
+    // STATUS is a register-file copy, so an access that waits through the reset reads its default
+    wait_snapshot();
+    read_register(REG_STATUS, value);
+    if (value == 32'h0) fail("STATUS reads 0 before the second APB reset, so the check below cannot fail");
+    fork
+      pulse_apb_reset(4);
+      begin
+        @(posedge apb_clk);
+        read_register(REG_STATUS, value);
+        if (apb_last_waits == 0) fail("the STATUS read did not wait through the APB reset");
+        if (value != 32'h0) fail($sformatf("STATUS read across the reset gives %08h, the default 0 expected", value));
+      end
+    join
     wait_quiet(12000, "through the APB reset");
     expect_frames(start, job_count, "through the APB reset");
 
@@ -1868,6 +1913,18 @@ module ldpc_decoder_tb;
     return bundle;
   endfunction
 
+  // bounds span the weight of a noise word from its syndrome pass (about 1,024) down to its later samples,
+  // so the band moves between samples, and T = 1 in the low bands keeps the flips going where T = 2 settles
+  function automatic bundle_t noise_bundle(int limit);
+    bundle_t bundle;
+    bundle = DEFAULTS;
+    bundle.bound_low = {4'd0, 12'(600 + random::word() % 300), 4'd0, 12'(150 + random::word() % 200)};
+    bundle.bound_high = {20'd0, 12'(1000 + random::word() % 100)};
+    bundle.thresh_hard = {16'd0, 4'(2 + random::word() % 2), 4'(1 + random::word() % 2), 8'h11};
+    bundle.decode_ctrl = {28'd0, 4'(limit)};
+    return bundle;
+  endfunction
+
   task automatic test_random();
     logic [127:0] first [128];
     logic [127:0] second [128];
@@ -1919,6 +1976,30 @@ module ldpc_decoder_tb;
     successes = count_results(start, job_count, 1'b1);
     note($sformatf("random: %0d of %0d generated codewords converged", successes, job_count - start));
     if (successes == 0 || successes == job_count - start) fail("random: the decodes did not both converge and fail");
+
+    // noise words under low thresholds fail at the limit with many bits flipped, so a wrong count in any
+    // lane changes the decisions or the final weight
+    start = job_count;
+    for (int limit = 2; limit <= 4; limit++) begin
+      bundle = noise_bundle(limit);
+      note($sformatf("noise bundle %08h %08h %08h %08h", bundle.bound_low, bundle.bound_high, bundle.thresh_hard,
+                     bundle.decode_ctrl));
+      apply_bundle(bundle);
+      for (int n = 0; n < 3; n++) begin
+        vectors::generate_noise(index);
+        submit(make_job(GENERATED, index, bundle));
+        index++;
+      end
+      wait_quiet(20000, "noise");
+    end
+    expect_frames(start, job_count, "noise");
+    for (int j = start; j < job_count; j++) begin
+      vectors::decode(GENERATED, jobs[j].index, jobs[j].bundle[0], 0);
+      note($sformatf("noise word %0d: %0d flips in %0d iterations, status %08h", jobs[j].index, vectors::flip_count,
+                     jobs[j].status_seen[13:10], jobs[j].status_seen));
+      if (jobs[j].status_seen[9] || vectors::flip_count < 1000 * int'(jobs[j].status_seen[13:10]))
+        fail($sformatf("noise word %0d converged or made only %0d flips", jobs[j].index, vectors::flip_count));
+    end
   endtask
 
   task automatic finish_run();

@@ -90,6 +90,7 @@ package ldpc_tb_pkg;
     // result of the last look-up or decode
     static logic [31:0] status;
     static logic [31:0] info;
+    static int flip_count;
     static logic [127:0] data [OUT_BEATS];
 
     static function int input_base(int set, int index);
@@ -245,6 +246,7 @@ package ldpc_tb_pkg;
       request_sample = 0;
       request_weight = 0;
       soft_phase = 1'b0;
+      flip_count = 0;
 
       // sample 0
       if (!success) begin
@@ -286,6 +288,7 @@ package ldpc_tb_pkg;
             flips |= weight_mask[v] & ~differ & at_least(rows[0], rows[1], rows[2], rows[3], threshold + v);
           end
           decision[j] ^= flips;
+          flip_count += $countones(flips);
           for (int g = 0; g < 4; g++) begin
             row = 4 * g + int'(CODE_ROW[g][j]);
             bank[row] ^= rotate_up(flips, int'(CODE_SHIFT[g][j]));
@@ -391,6 +394,11 @@ package ldpc_tb_pkg;
           generated[index * INPUT_LINES + 256 + j][i] = confidence[1];
         end
       end
+    endfunction
+
+    // random hard and soft planes, far from every codeword
+    static function void generate_noise(int index);
+      for (int line = 0; line < INPUT_LINES; line++) generated[index * INPUT_LINES + line] = random::column();
     endfunction
 
     // a codeword by its variant-0 result, or -1
