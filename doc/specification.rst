@@ -340,6 +340,57 @@ Clock gates (an ICG behind ``clock_gate``, test enable from scan_en) cover
 the syndrome bank, the pipeline registers, the staging registers, the egress
 buffer and the register file.
 
+Units
+=====
+
+Every unit is one module in one file. The cell counts come from synthesis of
+each module on its own at SS (the engine and periphery builds of the trial
+netlist); the flat synthesis of the whole block counts 54,610 cells, since
+flattening shares logic across module borders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+   * - Ingest and merge
+     - ``ingest_merge``
+     - 2,332
+   * - Codeword slot (two)
+     - ``codeword_slot``, four ``sram_64x256`` each
+     - 303 each
+   * - Code table
+     - ``code_table``
+     - 1,826
+   * - Syndrome bank with its eight read-side and four write-side rotators
+     - ``syndrome_bank``, ``circulant_rotator``
+     - 29,181
+   * - Flip-decision pipeline with the four in-loop rotators
+     - ``flip_pipeline``
+     - 16,308
+   * - Syndrome-weight monitor
+     - ``weight_monitor``
+     - 5,925
+   * - Escalation control
+     - ``escalation_control``
+     - 1,699
+   * - Egress
+     - ``egress``
+     - 1,314
+   * - Register file
+     - ``apb_registers``
+     - 1,282
+   * - Crossings
+     - ``config_cdc``, ``status_cdc``, ``cdc_handshake``, ``sync_2ff``
+     - 332
+   * - Clock gates and resets
+     - ``clock_gate``, ``reset_sync``
+     - kit cells and 4 flip-flops
+
+``BITS_PER_CYCLE`` is 128. The first synthesis counted 53,640 cells, well
+within the planned size, so the 64-bit variant was not built.
+
 Floorplan
 =========
 
