@@ -8,6 +8,9 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1) $(shell $(LA
 
 TOOL_FILES = tools/tools.mk tools/synth.tcl tools/failing_messages.txt tools/strip_ports.py
 
+# repair on the routed layout, by the router's own command
+ROUTE_HOOKS = tools/post_route.tcl
+
 # synthesis: $(1) output folder, $(2) log
 define synthesize
 env SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
@@ -17,7 +20,7 @@ endef
 # layout step: $(1) script, $(2) log
 define layout
 env RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    $(LAYPNR) -exit $(1) > $(2) 2>&1
+    POST_ROUTE_TCL=$(ROUTE_HOOKS) $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
 
 # messages that fail a run: $(1) logs
