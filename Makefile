@@ -22,8 +22,13 @@ include tools/tools.mk
 
 FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 
-.PHONY: all synth floorplan scan place image ci-flow equivalence early check-floorplan check-messages summary scan-sim reset-sim check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
+    check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
+    check-hold-buffers check-vt-share check-routed-floorplan routed-image clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -35,6 +40,14 @@ $(STAMPS)/scan.sha256: $(RESULTS)/1_floorplan.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(STAMPS)/place.sha256: $(RESULTS)/2_scan.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
+$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/3_place.odb flow/cts.tcl $(TIMING_COMMON)
+$(STAMPS)/groute.sha256: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb flow/groute.tcl $(TIMING_COMMON)
+$(STAMPS)/droute.sha256: $(RESULTS)/5_groute.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/5_groute.odb $(RESULTS)/5_groute.guide flow/droute.tcl $(ROUTE_HOOKS) $(TIMING_COMMON)
+$(STAMPS)/gds.sha256: $(RESULTS)/6_route.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/6_route.def flow/stream_gds.py
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -61,11 +74,42 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
 	$(call layout,flow/place.tcl,$(LOGS)/4_place.log)
 	python3 flow/cell_mix.py $(RESULTS)/3_place.v > $(REPORTS)/vt_mix.rpt
 
+# clock tree, SRAM clocks on the register tree, repair at both corners
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(call layout,flow/cts.tcl,$(LOGS)/6_cts.log)
+
+# global route, repair and antenna check
+groute: $(RESULTS)/5_groute.odb
+$(RESULTS)/5_groute.odb: $(STAMPS)/groute.sha256
+	$(call layout,flow/groute.tcl,$(LOGS)/7_groute.log)
+
+# detailed route, repair on extracted wires, fill and the final DEF
+droute: $(RESULTS)/6_route.odb
+$(RESULTS)/6_route.odb: $(STAMPS)/droute.sha256
+	$(call layout,flow/droute.tcl,$(LOGS)/8_droute.log)
+
+# GDS merge of the final DEF with the cell layouts
+gds: $(RESULTS)/6_route.gds
+$(RESULTS)/6_route.gds: $(STAMPS)/gds.sha256
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(RESULTS)/6_route.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef \
+	        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --allow-empty '^fakeram7_' --out $@ > $(LOGS)/9_gds.log 2>&1
+
 image: $(REPORTS)/placement.png
 $(REPORTS)/placement.png: $(RESULTS)/3_place.odb flow/image.tcl
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/placement_full.png \
 	    openroad -no_splash -exit flow/image.tcl > $(LOGS)/5_image.log 2>&1
 	convert $(REPORTS)/placement_full.png -resize 1000x -colors 32 $@
+	test -s $@
+
+routed-image: $(REPORTS)/routed.png
+$(REPORTS)/routed.png: $(RESULTS)/6_route.odb flow/image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=1 IMAGE_DEF=$(RESULTS)/6_route.def IMAGE_FILE=$(REPORTS)/routed_full.png \
+	    openroad -no_splash -exit flow/image.tcl > $(LOGS)/11_image.log 2>&1
+	convert $(REPORTS)/routed_full.png -resize 1000x -colors 32 $@
 	test -s $@
 
 check-messages: $(RESULTS)/3_place.odb
@@ -135,6 +179,43 @@ reset-sim: $(DFT)/placed_sim.v
 	grep -h "^reset_tb" $(DFT)/reset/rtl.log && grep -q "^reset_tb: PASS" $(DFT)/reset/rtl.log
 	$(call simulate,reset_tb,tests/reset/reset_tb.sv $< $(CELL_MODELS) $(SRAM_MODEL),$(RESET_ARGS),$(DFT)/reset/placed.log)
 	grep -h "^reset_tb" $(DFT)/reset/placed.log && grep -q "^reset_tb: PASS" $(DFT)/reset/placed.log
+
+# own checks of the routed block
+CLOCK_SLEW_PS = 60
+CLOCK_SKEW_SHARE = 0.1
+HOLD_BUFFER_PLAN = 11000
+SLVT_PERCENT = 25
+
+check-clock-tree: $(RESULTS)/6_route.odb
+	env CHECK_DB=$(RESULTS)/6_route.odb CHECK_CLOCK_SLEW=$(CLOCK_SLEW_PS) CHECK_SKEW_SHARE=$(CLOCK_SKEW_SHARE) \
+	    $(call layout,flow/check_clock_tree.tcl,$(LOGS)/10_clock_tree.log) || { tail -1 $(LOGS)/10_clock_tree.log; exit 1; }
+
+check-hold-buffers: $(RESULTS)/6_route.odb
+	python3 flow/check_hold_buffers.py --def $(RESULTS)/6_route.def --netlist $(RESULTS)/6_route.v \
+	    --max-buffers $(HOLD_BUFFER_PLAN) > $(REPORTS)/hold_buffers.rpt; status=$$?; cat $(REPORTS)/hold_buffers.rpt; exit $$status
+
+check-vt-share: $(RESULTS)/6_route.odb
+	python3 flow/check_vt_share.py $(RESULTS)/6_route.v --max-slvt $(SLVT_PERCENT) > $(REPORTS)/vt_share.rpt; \
+	    status=$$?; cat $(REPORTS)/vt_share.rpt; exit $$status
+
+check-routed-floorplan: $(RESULTS)/6_route.odb
+	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings flow/settings.tcl \
+	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/6_route.v --start-netlist $(SYNTH_NETLIST) \
+	    > $(REPORTS)/routed_floorplan.rpt; status=$$?; grep -E "MISS|passed" $(REPORTS)/routed_floorplan.rpt; exit $$status
+
+# every own check runs, and any miss fails the target
+layout-checks: $(RESULTS)/6_route.gds
+	status=0; \
+	for check in check-clock-tree check-hold-buffers check-vt-share check-routed-floorplan; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; exit $$status
+
+# the whole sign-off of the routed block, then the own checks; the run takes about half an hour
+signoff: $(RESULTS)/6_route.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT)

@@ -8,7 +8,7 @@ import re
 import sys
 
 FLOP = re.compile(r"^(SDFH|DFFHQN)x\d_ASAP7_75t_")
-BUFFER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_")
+BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")
 PLANES = ["u_decision", "u_hard", "u_weight1", "u_weight0"]
 FACING = {"u_decision": "FN", "u_hard": "N", "u_weight1": "FN", "u_weight0": "N"}
 SIDES = [
@@ -45,11 +45,18 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_layer_pitch(path, layer, dbu):
+    match = re.search(rf"LAYER {layer}\b.*?PITCH ([\d.]+)", pathlib.Path(path).read_text(), re.S)
+    if not match:
+        raise SystemExit(f"check_floorplan: no pitch for {layer} in {path}")
+    return round(float(match.group(1)) * dbu)
+
+
 def statements(section):
     return [part.strip() for part in section.split(";") if part.strip()]
 
 
-def read_def(path):
+def read_def(path, routed=False):
     text = pathlib.Path(path).read_text()
     design = {}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -121,6 +128,35 @@ def read_def(path):
                     for level in layers.groups():
                         wires.append((f"M{level}", (x, y, x, y)))
     design["wires"] = wires
+
+    signal_wires = []
+    if routed:
+        via_layers = {}
+        for name, body in re.findall(r"^- (\S+)(.*?);", section("VIAS"), re.S | re.M) if "\nVIAS " in text else []:
+            layers = re.search(r"\+ LAYERS (\w+) \w+ (\w+)", body)
+            via_layers[name] = [layers.group(1), layers.group(2)] if layers else sorted(set(re.findall(r"\+ RECT (M\d)", body)))
+        for statement in statements(section("NETS")):
+            for match in re.finditer(r"(?:ROUTED|NEW) (\w+)((?: \( [-\d* ]+ \))+)(?: (\w+))?(?: RECT \( ([-\d ]+) \))?", statement):
+                layer, points, via, rect = match.groups()
+                resolved = []
+                for point in re.findall(r"\( ([-\d* ]+) \)", points):
+                    values = point.split()
+                    x = values[0] if values[0] != "*" else resolved[-1][0]
+                    y = values[1] if values[1] != "*" else resolved[-1][1]
+                    resolved.append((int(x), int(y)))
+                xs = [x for x, _ in resolved]
+                ys = [y for _, y in resolved]
+                if rect:
+                    dx1, dy1, dx2, dy2 = (int(value) for value in rect.split())
+                    signal_wires.append((layer, (xs[0] + dx1, ys[0] + dy1, xs[0] + dx2, ys[0] + dy2)))
+                else:
+                    signal_wires.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                if via:
+                    x, y = resolved[-1]
+                    levels = via_layers.get(via) or [f"M{level}" for level in (re.match(r"VIA(\d)(\d)", via) or re.match("()()", "")).groups() if level]
+                    for level in levels:
+                        signal_wires.append((level, (x, y, x, y)))
+    design["signal_wires"] = signal_wires
     return design
 
 
@@ -165,17 +201,19 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--start-netlist", help="synthesized netlist, for the start utilization")
+    parser.add_argument("--routed", action="store_true", help="also check the signal wires of a routed DEF")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     sizes = read_lef_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
                            + [platform / f"{settings['macro_master']}.lef"])
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, args.routed)
     result = Checker()
     dbu = design["dbu"]
     x0, y0, width, height = design["die"][0], design["die"][1], design["die"][2], design["die"][3]
     row = round(float(settings["row_height"]) * dbu)
+    pin_pitch = read_layer_pitch(platform / "asap7_tech_1x_201209.lef", settings["macro_pin_layer"], dbu)
     site = round(float(settings["site_width"]) * dbu)
 
     # outline
@@ -213,11 +251,19 @@ def main():
     for layer in ("M8", "M9"):
         over = [box for name, box in design["wires"] if name == layer and rect_overlap(box, keepout)]
         result.check(bool(over), "keep-out", f"{len(over)} {layer} straps pass over it")
+    if args.routed:
+        result.check(bool(design["signal_wires"]), "routing", f"{len(design['signal_wires'])} signal wire and via shapes")
+        routed_inside = [(layer, box) for layer, box in design["signal_wires"] if layer in low_layers
+                         and box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]]
+        result.check(not routed_inside, "keep-out", f"{len(routed_inside)} signal wires on M1 to M7 inside {routed_inside[:3]}")
+        upper = [(layer, box) for layer, box in design["signal_wires"] if layer in ("M8", "M9")]
+        result.check(not upper, "routing", f"{len(upper)} signal wires on M8 or M9 {upper[:3]}")
 
     # utilization
     keepout_area = side * side / dbu / dbu
     core_area = width * height / dbu / dbu
-    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"] if c["master"] in sizes)
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"]
+                    if c["master"] in sizes and not c["master"].startswith("FILLER"))
     placed = cell_area / (core_area - keepout_area)
     result.check(placed < 0.70, "utilization", f"placed {100 * placed:.1f}% of the core less the keep-out")
     target = float(settings["start_utilization"])
@@ -254,7 +300,8 @@ def main():
         members = sorted(rows[slot], key=lambda macro: macro["x"])
         order = [macro["name"].split(".")[1] for macro in members]
         result.check(order == PLANES, "macros", f"{slot} in x order {order}")
-        result.check(all(macro["y"] == edge for macro in members), "macros", f"{slot} flush with its edge")
+        result.check(all(0 <= edge - macro["y"] < pin_pitch and macro["y"] % pin_pitch == 0 for macro in members), "macros",
+                     f"{slot} flush with its edge, on the M4 pin pitch")
         if order == PLANES:
             decision, hard, weight1, weight0 = members
             first = (hard["x"] - decision["x"] - macro_width) / dbu
@@ -314,7 +361,7 @@ def main():
         return None
 
     def clock_root(net):
-        for _ in range(10):
+        for _ in range(32):
             if net in ("core_clk", "apb_clk"):
                 return net
             found = driver(net)

@@ -64,6 +64,10 @@ foreach {plane orient} $plane_order {
     }
 }
 set macro_row_end $x
+# The SRAM pins are on M4 at the track pitch from the macro's origin, so a macro must
+# stand on a multiple of that pitch. The north row is lowered to the nearest one below
+# the core edge, which can leave it up to one pitch short of flush.
+set pin_pitch [expr {[[$tech findLayer $macro_pin_layer] getPitch] / double($dbu)}]
 foreach inst $macros {
     set name [$inst getName]
     set parts [split $name .]
@@ -73,7 +77,7 @@ foreach inst $macros {
         error "floorplan: macro $name is in no slot row"
     }
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [expr {[dict get $slot_edge $slot] eq "south" ? 0.0 : $core_height - $height}]
+    set y [expr {[dict get $slot_edge $slot] eq "south" ? 0.0 : floor(($core_height - $height) / $pin_pitch + 1e-9) * $pin_pitch}]
     set orient [dict get $plane_order $plane]
     place_macro -macro_name $name -location [list [dict get $macro_x $plane] $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -119,13 +123,29 @@ set_io_pin_constraint -region right:0-[expr {$keepout_y - $macro_row_halo}] \
     -pin_names [port_names {egr_axis_*}]
 set_io_pin_constraint -region bottom:$south_start-$core_width \
     -pin_names [port_names {apb_* sreq_* core_clk apb_clk core_rst_n apb_rst_n scan_* test_mode}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
-
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 source $flow_dir/pdn.tcl
+
+# The core reaches the die edge, so the M5 straps end where the south pins stand. The
+# pins are placed after the grid, with each strap and two tracks on either side of it
+# excluded from the south edge.
+set pin_layer [$tech findLayer $pin_ver_layer]
+set margin [expr {2 * [$pin_layer getPitch]}]
+set excluded {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $pin_layer || [$box yMin] > round($row_height * $dbu)} continue
+            lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {([$box xMin] - $margin) / double($dbu)}] \
+                [expr {([$box xMax] + $margin) / double($dbu)}]]
+        }
+    }
+}
+puts "floorplan: [expr {[llength $excluded] / 2}] strap spans excluded from the south pins"
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/power_grid_$net.rpt
 }

@@ -14,6 +14,7 @@ set site_width 0.054
 set row_height 0.27
 set macro_channel 14.04
 set macro_row_halo 1.08
+set macro_pin_layer M4
 
 # keep-out for the eFuse bank, one third of the die height on a side
 set keepout_fraction [expr {1.0 / 3.0}]
@@ -50,3 +51,34 @@ set place_density 0.62
 set place_seed 1
 set scan_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
+set routability_target 0.8
+set channel_density 30
+set mouth_depth 5.4
+set mouth_overhang 2.16
+
+# timing
+set timing_modes {func shift}
+set layout_threads 8
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 25
+set macro_clock_pin clk
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 10
+set hold_margin 10
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_gap 1.08
+set sram_clock_advance 40
+set sram_wire_delay 1.5
+set sram_clock_tries 6
+
+# global route
+set case_ports {scan_en test_mode}
+set slew_margin 20
+set groute_adjustments {M2-M3 0.3 M4-M7 0.15}
+
+# detailed route and fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -2,10 +2,16 @@
 Runs
 ====
 
-Each row is one run of ``make ci-flow`` on the RTL named, at SS with ideal clocks,
-scan flops, clock gates, derates and uncertainty in. Hold is before any repair and only
-indicative. Overflow is the global route estimate after legalization with a 0.3
-capacity adjustment on M2 to M7. DRC is not run before detailed routing.
+Rows that end at placement are runs of ``make ci-flow`` on the RTL named, at SS with
+ideal clocks, scan flops, clock gates, derates and uncertainty in. Their hold is before
+any repair and only indicative, and their overflow is the global route estimate after
+legalization with a 0.3 capacity adjustment on M2 to M7.
+
+Rows that reach the clock tree or later give the worst slack over the four scenes (func
+and shift at SS and FF) after the last repair of the stage reached, on the flow's own
+extraction for a routed block, and the sign-off figure where a sign-off run was made.
+Their overflow is that of the final global route with the stage's own adjustments, and
+DRC counts the router's markers on the final layout and sign-off's DRC deck.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +41,23 @@ capacity adjustment on M2 to M7. DRC is not run before detailed routing.
      - not run
      - 21,449 (with macros and taps)
 
+   * - ``groute_congestion``
+     - global route after the clock tree
+     - 32.3
+     - 0.0
+     - 11.4
+     - 1,766 at the start, 302 after the placement changes
+     - not run
+     - not recorded
+   * - ``routed_block``
+     - routed, filled, GDS, whole sign-off
+     - 39.7 (sign-off, func SS)
+     - 0.0
+     - 13.4 (sign-off, FF)
+     - 9 (first route), 6 (after repair)
+     - 0 (router), sign-off DRC passed
+     - 9,590 of cells without fill and taps (sign-off), 21,492 with macros and taps at placement
+
 Records
 =======
 
@@ -46,3 +69,8 @@ Records
   inputs.
 * ``reset_sim.rst``: control outputs after the resets, the unknown ``ing_axis_tready`` of the
   placed netlist, and a bad RTL copy.
+* ``groute_congestion.rst``: the overflow of the first global route, its cause and the
+  placement and layer changes that took it from 1,766 to a few tracks.
+* ``routed_block.rst``: the first routed passes, the faults that they showed, the whole
+  sign-off run and the own checks of the routed block.
+* ``layout_checks_bad_input.rst``: the own checks of the routed block on tampered inputs.
