@@ -13,18 +13,17 @@ set_tie_cells -per_port
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# The reset synchronizer keeps its border so that its test_mode bypass stays one cell,
-# which case analysis can close, and does not dissolve into the reset logic of every register.
+# The reset synchronizer keeps its border, so that its instantiated test_mode bypass stays
+# at the synchronizer's output and does not dissolve into the reset logic of every register.
 set_keep_hierarchy reset_sync
 
 read_rtl -top $design -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis does not carry case analysis through cells, so the test_mode bypass of each
-# reset synchronizer would be timed as in shift against the one-period reset bound. The
-# functional constraints close it by case analysis in layout and sign-off. Here the reset
-# bounds are taken back and the bypass gets ten periods: a reset bound or false path makes
-# the pin asynchronous to synthesis, which then builds the bypass as a glitch-free mux
-# whose consensus term case analysis cannot close.
+# reset synchronizer would be timed as in shift against the one-period reset bound, and the
+# reset trees of every register sized for it. The functional constraints close the bypass
+# by case analysis in layout and sign-off. Here the reset bounds are taken back and the
+# bypass gets ten periods.
 unset_path_exceptions -from [get_ports {core_rst_n apb_rst_n}]
 set_multicycle_path 10 -setup -from [get_ports {core_rst_n apb_rst_n}] -through [get_pins {u_core_reset/rst u_apb_reset/rst}]
 
