@@ -22,17 +22,9 @@ set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # reset bypass
-# With test_mode low each bypass passes only q2, so no path from a reset pin through the
-# synchronizer's gates is real. Synthesis builds the bypass glitch-free, with a consensus
-# term that case analysis cannot close, so these paths are cut by name. The bound on the
-# path into the first flop stays, since a register is a path's end, not a point it passes.
-# Before synthesis the bypass has no gates yet and the cut is left out.
-foreach {pin synchronizer} {core_rst_n u_core_reset apb_rst_n u_apb_reset} {
-    set bypass [get_pins -quiet -of_objects [get_cells -quiet $synchronizer.*] -filter "direction == output"]
-    if {[llength $bypass]} {
-        set_false_path -from [get_ports $pin] -through $bypass
-    }
-}
+# Each synchronizer's bypass is an OAI22 of kit cells, ~((~test_mode | rst_n) & (test_mode | q2)).
+# With test_mode held at 0 the first sum is 1, so case analysis closes every path from a reset
+# pin through the bypass and no exception is needed there.
 
 source [file join [file dirname [info script]] crossings.sdc]
 source [file join [file dirname [info script]] derates.sdc]

@@ -6,8 +6,8 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_thread_count $place_threads
 
-# The reset synchronizers keep their cells: repair would otherwise fold the test_mode
-# bypass into a wider gate, which case analysis can no longer close.
+# The reset synchronizers keep their cells: the test_mode bypass is an instantiated OAI22,
+# which case analysis closes, and repair is not to restructure or resize it.
 set_dont_touch [get_cells $reset_sync_cells]
 
 # channel blockages

@@ -3,12 +3,15 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/periph
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v $models/asap7sc7p5t_OA_RVT_TT_201020.v"
 
-if [ ! -f "$cells" ]; then
-  echo "FAIL: cell models not found at $cells"
-  exit 1
-fi
+for model in $cells; do
+  if [ ! -f "$model" ]; then
+    echo "FAIL: cell models not found at $model"
+    exit 1
+  fi
+done
 
 cd "$root"
 
@@ -24,7 +27,7 @@ for bench in apb_crossing_tb ingest_tb egress_tb; do
   mkdir -p "$build/$bench"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
        --top-module "$bench" -Mdir "$build/$bench" -o "$bench" \
-       "tests/unit/periphery/$bench.sv" ${sources[$bench]} "$cells" > "$build/$bench/build.log" 2>&1; then
+       "tests/unit/periphery/$bench.sv" ${sources[$bench]} $cells > "$build/$bench/build.log" 2>&1; then
     echo "FAIL $bench: build, see $build/$bench/build.log"
     failed=1
     continue
