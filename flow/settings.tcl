@@ -12,7 +12,7 @@ set start_utilization 0.48
 set aspect_ratio 2.0
 set site_width 0.054
 set row_height 0.27
-set macro_channel 14.04
+set macro_channel 15.9
 set macro_row_halo 1.08
 set macro_pin_layer M4
 
@@ -30,8 +30,10 @@ set signal_layers M2-M7
 # power grid
 set rail_pitch 0.54
 set m5_pitch 5.4
+set m5_offset 0.3
 set m6_pitch 5.4
 set m7_pitch 10.8
+set m7_offset 1.2
 set mesh_pitch 21.6
 
 # taps
@@ -65,6 +67,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 25
+set clock_buffer_distance 60
+set clock_ports {core_clk apb_clk}
 set macro_clock_pin clk
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 10
@@ -78,7 +82,7 @@ set sram_clock_tries 6
 # global route
 set case_ports {scan_en test_mode}
 set slew_margin 20
-set groute_adjustments {M2-M3 0.3 M4-M7 0.15}
+set groute_adjustments {M2-M3 0.3 M4 0.15 M5 0.12 M6 0.15 M7 0.12}
 
 # detailed route and fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
