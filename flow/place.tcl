@@ -44,7 +44,11 @@ foreach left $macros {
 }
 
 # port buffers
+# The reset pins feed only the synchronizers' cells, which are untouchable, so the port
+# buffering would leave them without a buffer. They get one with the cells freed for it.
+unset_dont_touch [get_cells $reset_sync_cells]
 buffer_ports -buffer_cell $port_buffer
+set_dont_touch [get_cells $reset_sync_cells]
 
 # first placement
 global_placement -timing_driven -routability_target_rc_metric $routability_target -density $place_density -random_seed $place_seed
