@@ -1055,15 +1055,22 @@ module ldpc_decoder_tb;
     apb_release_time = $realtime;
   endtask
 
+  // after a joint assertion core_rst_n is held 4 apb_clk cycles (20 ns), because the register file resets
+  // its handshake only on the third apb_clk edge and would otherwise answer the core's first request
+  task automatic end_joint_core_reset(real asserted);
+    repeat (4) @(posedge core_clk);
+    while ($realtime + core_period * 0.3 < asserted + 4 * apb_period) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic pulse_both_resets(int apb_cycles);
     @(posedge core_clk);
     #(core_period * 0.3);
     fork
       begin
         core_rst_n = 1'b0;
-        repeat (4) @(posedge core_clk);
-        #(core_period * 0.3);
-        core_rst_n = 1'b1;
+        end_joint_core_reset($realtime);
       end
       begin
         apb_rst_n = 1'b0;
@@ -1078,11 +1085,7 @@ module ldpc_decoder_tb;
   // both resets at their minimum lengths open every run
   task automatic start_up();
     fork
-      begin
-        repeat (4) @(posedge core_clk);
-        #(core_period * 0.3);
-        core_rst_n = 1'b1;
-      end
+      end_joint_core_reset(0.0);
       begin
         repeat (4) @(posedge apb_clk);
         #(apb_period * 0.3);
@@ -1786,13 +1789,11 @@ module ldpc_decoder_tb;
     end
 
     // the core waits for the register file while it is held in reset
-    fork
-      pulse_core_reset();
-      pulse_apb_reset(12);
-    join
+    pulse_both_resets(12);
     apb_low_end = apb_release_time;
     wait_ready(3000, "long APB reset");
-    if (ready_seen_time < apb_low_end)
+    // the wait starts after the release, so a ready that rose in the reset is seen within an apb_clk cycle of it
+    if (ready_seen_time < apb_low_end + apb_period)
       fail("ing_axis_tready rose while the register file was still in reset");
 
     // both resets in mid-traffic
