@@ -57,6 +57,14 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 9 (first route), 6 (after repair)
      - 0 (router), sign-off DRC passed
      - 9,590 of cells without fill and taps (sign-off), 21,492 with macros and taps at placement
+   * - ``rtl_freeze`` (RTL b7a8c96, layout a4e7366)
+     - routed, filled, GDS, whole sign-off, ``SIGNOFF PASS``
+     - 52.7 (sign-off, func SS); -51.1 placed
+     - 0.0 (sign-off); -1,313.5 placed
+     - 9.1 (sign-off, FF)
+     - 6 (first route), 5 (after repair)
+     - 0 (router), sign-off DRC passed
+     - 9,459 of cells without fill and taps (sign-off), 21,539 with macros and taps at placement
 
 Records
 =======
@@ -74,3 +82,6 @@ Records
 * ``routed_block.rst``: the first routed passes, the faults that they showed, the whole
   sign-off run and the own checks of the routed block.
 * ``layout_checks_bad_input.rst``: the own checks of the routed block on tampered inputs.
+* ``rtl_freeze.rst``: the last RTL change (the reset bypass), the joint resets of the
+  testbench, the clock-tree fixes and the whole sign-off run that passed.
+* ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.

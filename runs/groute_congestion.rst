@@ -75,12 +75,63 @@ The routability target costs placed timing (setup -50.4 ps after placement again
 +1.0 ps), which the repair after the clock tree recovered (+23.2 ps after the global
 route). The blockages cost another 46 ps at placement and nothing after the repair.
 
+North mouths
+============
+
+With the RTL of commit ``b7a8c96`` and 14.054 um channels the global route kept 11 to 22
+tracks of overflow, in the gcell row of the north mouths (y = 102.6 to 103.2 um) and at the
+keep-out's south-west corner. Every net of the two north macros of a channel leaves it
+there on M3, M5 and M7, whose gcells carry 28 tracks after the reserve. Each row below
+is one full run from synthesis, with the overflow of the first route and after the
+repair's incremental route. Runs of the same settings differ by the draw of placement,
+so a difference of a few tracks says little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (from 14.054 um channels, 0.15 on M4 to M7)
+     - First route (tracks)
+     - After repair (tracks)
+     - Kept
+   * - none (two runs)
+     - 22, 4
+     - not read, 11
+     - no
+   * - channel and mouth blockages at 20 % and 8.1 um deep
+     - 34
+     - 35
+     - no
+   * - channels 15.984 um
+     - 5
+     - 6
+     - no, the grid made them 15.998 and 16.012 um, over the plan's 16 um
+   * - channels 15.984 um, 0.12 on M5 and M7
+     - 4
+     - 2
+     - yes, with 15.9 um channels (15.944 and 15.904 um)
+   * - 15.9 um, straps offset 1.69 um (M5) and 5.18 um (M7) from every pin edge
+     - 12
+     - 11
+     - no, the overflow moved to the straps' new places
+   * - 15.9 um, roots at the clock ports (this layout)
+     - 6
+     - 6
+     - yes
+   * - as above, global route without timing weights
+     - 5
+     - 3
+     - no, not run further
+   * - as above, 0.1 on M5 and M7
+     - 3
+     - 3
+     - no
+
 Open
 ====
 
-The remaining overflow sits in one or two gcell rows at the mouths of the north channels
-(y = 102.0 to 103.2 um) and varies from run to run between 6 and 48 tracks, all on edges
-with free tracks beside them. The north SRAMs have their 256 read-data pins at the bottom
-of the channel, right at the mouth. Detailed routing cleared these places in every run
+The remaining overflow sits in the gcell row of the north mouths (y = 102.6 to 103.2 um)
+and at the keep-out's south-west corner, 6 tracks on 6 gcell edges in the layout of
+commit ``8364e85``, all against the reserve with free tracks beside them. The north SRAMs
+have their read-data pins at the bottom of the channel, right at the mouth. Detailed routing cleared these places in every run
 (0 violations), but the global route never reached zero, so the order that the plan asks
 for (no overflow before detailed routing) was not kept.

@@ -163,6 +163,6 @@ Not checked
 ===========
 
 The overflow of the global route did not reach zero (see ``groute_congestion.rst``).
-The clock tree check has not yet passed. No run was made with ``--record``, so
-``runs/signoff.csv`` has no row. Leakage recovery to the product Vt mix, the hand-off
+The clock tree check had not passed, and no run was made with ``--record``. Both were
+closed later, in ``rtl_freeze.rst``. Leakage recovery to the product Vt mix, the hand-off
 views (LEF, Liberty, SPEF) and the ECO flow were not started.
