@@ -62,3 +62,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_throughput_mbps"
 min = 24500
+
+# outline fixed at RTL freeze: 299.700 x 149.850 um, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44909
+max = 44911
