@@ -120,7 +120,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 flow/check_floorplan.py --def $(RESULTS)/3_place.def --settings flow/settings.tcl \
 	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST)
 
-# the floorplan check must fail on a macro turned away from its channel
+# the floorplan check must fail on a macro turned away from its channel and on another die
 check-floorplan-selftest: $(RESULTS)/3_place.odb
 	mkdir -p $(BUILD)/selftest
 	sed 's/\(- u_slot0.u_decision.u_macro fakeram7_64x256 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
@@ -130,6 +130,12 @@ check-floorplan-selftest: $(RESULTS)/3_place.odb
 	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST) \
 	    > $(BUILD)/selftest/flipped.log 2>&1
 	grep -q "MISS  macros: u_slot0.u_decision.u_macro faces its channel" $(BUILD)/selftest/flipped.log
+	sed 's/^DIEAREA ( 0 0 ) ( 299700 149850 ) ;/DIEAREA ( 0 0 ) ( 300240 149850 ) ;/' $(RESULTS)/3_place.def > $(BUILD)/selftest/wider.def
+	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/wider.def
+	! python3 flow/check_floorplan.py --def $(BUILD)/selftest/wider.def --settings flow/settings.tcl \
+	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST) \
+	    > $(BUILD)/selftest/wider.log 2>&1
+	grep -q "MISS  outline: die 300.240 x 149.850 um, frozen at 299.700 x 149.850 um" $(BUILD)/selftest/wider.log
 
 summary: $(RESULTS)/3_place.odb
 	python3 flow/summarize.py $(REPORTS) $(SYNTH_DIR) $(LOGS)/4_place.log | tee $(REPORTS)/summary.txt

@@ -410,8 +410,11 @@ the area left for cells is 2H^2 - H^2/9 = 17H^2/9, so
 
 The eight macros take 8 x 33.25 x 46.8 = 12,449 um2. The planned 7,000 to
 7,400 um2 of standard cells give H of about 147 um and W of about 294 um.
-The floorplan script computes the outline from the synthesized netlist's
-area and prints every term. The keep-out carries a placement blockage and
+The outline was computed so at RTL freeze and is frozen there at 299.700 x
+149.850 um (44,910 um2) with a keep-out side of 49.950 um. The floorplan
+script takes these sizes from the flow settings, prints the starting
+utilization that the netlist gives (47.86% at freeze) and stops if it
+exceeds 48%. The floorplan check fails on any other die. The keep-out carries a placement blockage and
 routing blockages on M1 to M7, and no M7 strap crosses it, while the M8 and
 M9 mesh passes over it.
 

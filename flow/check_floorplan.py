@@ -62,6 +62,11 @@ def read_def(path, routed=False):
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
+    rows = [(int(x), int(y), int(x) + int(count) * int(step))
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
+    if not rows:
+        raise SystemExit("check_floorplan: the DEF has no rows")
+    design["rows"] = rows
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -218,13 +223,19 @@ def main():
 
     # outline
     result.check(x0 == 0 and y0 == 0, "outline", f"die starts at ({x0}, {y0})")
+    frozen = (round(float(settings["die_width"]) * dbu), round(float(settings["die_height"]) * dbu))
+    result.check((width, height) == frozen, "outline",
+                 f"die {width / dbu:.3f} x {height / dbu:.3f} um, frozen at {frozen[0] / dbu:.3f} x {frozen[1] / dbu:.3f} um")
+    rows = design["rows"]
+    core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row]
+    result.check(core == design["die"], "outline", f"rows span {core}, the die outline")
     ratio = width / height
     result.check(abs(ratio - float(settings["aspect_ratio"])) <= 2.0 * site / height, "outline",
                  f"aspect ratio {ratio:.4f}, long edges north and south")
     result.check(height % row == 0 and width % site == 0, "outline", "die on the row and site grid")
 
     # keep-out
-    side = math.ceil(height / 3 / row - 1e-9) * row
+    side = round(float(settings["keepout_side"]) * dbu)
     keepout = (width - side, height - side, width, height)
     result.check(side == round(side / row) * row and side >= height / 3, "keep-out",
                  f"side {side / dbu:.3f} um for die height {height / dbu:.3f} um")
@@ -271,9 +282,7 @@ def main():
         start_instances, _ = read_netlist(args.start_netlist)
         start_area = sum(sizes[master][0] * sizes[master][1] for master, _ in start_instances.values() if master in sizes)
         start = start_area / (core_area - keepout_area)
-        step = 2 * float(settings["row_height"]) * width / dbu / (core_area - keepout_area)
-        result.check(start <= target and target - start <= step, "utilization",
-                     f"start {100 * start:.2f}% against {100 * target:.0f}%")
+        result.check(start <= target, "utilization", f"start {100 * start:.2f}% of the frozen core, at most {100 * target:.0f}%")
 
     # macros
     macros = [c for c in design["components"] if c["master"] == settings["macro_master"]]

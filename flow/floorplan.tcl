@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_thread_count $place_threads
 
-# size from the synthesized netlist
+# area of the synthesized netlist
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,22 +26,23 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $start_utilization}]
 
-# The keep-out square is cut out of the core before the utilization is taken, so the
-# height is searched row by row until the free area holds the design at the target.
-set rows [expr {int(sqrt($needed / ($aspect_ratio - $keepout_fraction ** 2)) / $row_height) - 4}]
-while 1 {
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
-    set keepout [expr {ceil($keepout_fraction * $core_height / $row_height - 1e-9) * $row_height}]
-    set free [expr {$core_width * $core_height - $keepout ** 2}]
-    set utilization [expr {($cell_area + $macro_area) / $free}]
-    if {$utilization <= $start_utilization} break
-    incr rows
+# frozen outline
+set core_width $die_width
+set core_height $die_height
+set keepout $keepout_side
+foreach {name value pitch} [list die_width $core_width $site_width die_height $core_height $row_height keepout_side $keepout $row_height] {
+    if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+        error "floorplan: $name $value um is off the $pitch um grid"
+    }
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, keep-out %.3f um, free %.1f um2, utilization %.2f%%" \
-    $cell_area $macro_area [llength $macros] $core_width $core_height $keepout $free [expr {100 * $utilization}]]
+set free [expr {$core_width * $core_height - $keepout ** 2}]
+set utilization [expr {($cell_area + $macro_area) / $free}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d), core %.3f x %.3f um, keep-out %.3f um, free %.1f um2, utilization %.2f%% (at most %.0f%%)" \
+    $cell_area $macro_area [llength $macros] $core_width $core_height $keepout $free [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+if {$utilization > $start_utilization} {
+    error "floorplan: the netlist fills [format %.2f [expr {100 * $utilization}]]% of the frozen core, over [expr {100 * $start_utilization}]%"
+}
 
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

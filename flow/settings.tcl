@@ -8,6 +8,10 @@ set macro_master fakeram7_64x256
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
+# The outline is frozen at RTL freeze, so a new netlist changes the utilization, not the die.
+set die_width 299.700
+set die_height 149.850
+set keepout_side 49.950
 set start_utilization 0.48
 set aspect_ratio 2.0
 set site_width 0.054
@@ -17,7 +21,6 @@ set macro_row_halo 1.08
 set macro_pin_layer M4
 
 # keep-out for the eFuse bank, one third of the die height on a side
-set keepout_fraction [expr {1.0 / 3.0}]
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # pins
