@@ -28,7 +28,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
-    check-hold-buffers check-vt-share check-routed-floorplan routed-image clean FORCE
+    check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -215,6 +215,24 @@ layout-checks: $(RESULTS)/6_route.gds
 	for check in check-clock-tree check-hold-buffers check-vt-share check-routed-floorplan; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
+
+# the sign-off's DRC samples 90 of the die's 450 windows, so other seeds check more of it
+DRC_SEEDS ?= 2 3 4 5 6
+DRC_JOBS ?= 4
+
+drc-seeds: $(RESULTS)/6_route.gds
+	mkdir -p $(LOGS)
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$(DESIGN).toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(BUILD)/drc_seed$$seed \
+	        > $(LOGS)/drc_seed$$seed.log 2>&1 & \
+	done; \
+	wait; status=0; \
+	for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/drc_seed$$seed.log | cut -c1-60)"; \
+	    grep -q "^PASS  drc" $(LOGS)/drc_seed$$seed.log || status=1; done; exit $$status
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --width $$(sed -n 's/^set die_width //p' flow/settings.tcl) \
+	    --height $$(sed -n 's/^set die_height //p' flow/settings.tcl) \
+	    $(BUILD)/signoff/$(DESIGN)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc_seed$(seed)/drc) > $(REPORTS)/drc_windows.rpt; \
+	    status=$$?; cat $(REPORTS)/drc_windows.rpt; exit $$status
 
 # the whole sign-off of the routed block, then the own checks; the run takes about half an hour
 signoff: $(RESULTS)/6_route.gds
