@@ -234,12 +234,15 @@ drc-seeds: $(RESULTS)/6_route.gds
 	    $(BUILD)/signoff/$(DESIGN)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc_seed$(seed)/drc) > $(REPORTS)/drc_windows.rpt; \
 	    status=$$?; cat $(REPORTS)/drc_windows.rpt; exit $$status
 
-# the whole sign-off of the routed block, then the own checks; the run takes about half an hour
+# the whole sign-off of the routed block, then every own check; any miss fails the target
+OWN_CHECKS = layout-checks check-floorplan check-floorplan-selftest equivalence scan-sim reset-sim drc-seeds
+
 signoff: $(RESULTS)/6_route.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
-	exit $$status
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT)
