@@ -6,7 +6,8 @@ THREADS ?= 8
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 RTL_HEADERS = $(sort $(wildcard $(RTL_DIR)/*.svh))
 FUNC_SDC = constraints/func.sdc
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+# the integration SDC is no stage's input, since only the hand-off views read it
+SDC_FILES = $(filter-out constraints/integration.sdc,$(sort $(wildcard constraints/*.sdc)))
 
 SYNTH_DIR = $(BUILD)/synth
 RESULTS = $(BUILD)/results
@@ -28,7 +29,8 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
-    check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds clean FORCE
+    check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
+    check-handoff-selftest clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -244,5 +246,69 @@ signoff: $(RESULTS)/6_route.gds
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
+# hand-off views of the final layout
+HANDOFF_STAGE ?= 6_route
+HANDOFF = $(BUILD)/handoff
+HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_THREADS ?= 4
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/$(DESIGN)_$(corner),.lib .spef .sdc))
+HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl constraints/integration.sdc constraints/derates.sdc
+
+handoff: $(HANDOFF_VIEWS) check-handoff
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF_DB) flow/abstract.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
+
+# one session for each corner, with that corner's libraries alone
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) flow/handoff.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	env HANDOFF_CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
+	    HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout,flow/handoff.tcl,$(LOGS)/12_handoff_$*.log)
+
+# views against the routed block: LEF pins against the DEF, and the Liberty's port
+# arcs against flat timing at the same corner
+HANDOFF_CHECK = $(BUILD)/handoff_check
+HANDOFF_TOLERANCE_PS = 2
+HANDOFF_LIB_DIR ?= $(HANDOFF)
+HANDOFF_LEF ?= $(HANDOFF)/$(DESIGN).lef
+
+define check_timing_view
+env CHECK_VIEW=$(1) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) CHECK_SDC=$(HANDOFF)/$(DESIGN)_$(2).sdc \
+    CHECK_LIB=$(HANDOFF_LIB_DIR)/$(DESIGN)_$(2).lib CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v CHECK_THREADS=$(HANDOFF_THREADS) \
+    CHECK_TABLE=$(HANDOFF_CHECK)/$(1)_$(2).txt $(call layout,flow/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(2).log)
+endef
+
+check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(DESIGN).v --top $(DESIGN) --out $(HANDOFF_CHECK)/wrapper.v
+	$(foreach corner,$(HANDOFF_CORNERS),$(call check_timing_view,flat,$(corner)) && $(call check_timing_view,model,$(corner)) && ) true
+	python3 flow/check_handoff.py compare --lef $(HANDOFF_LEF) --def $(RESULTS)/$(HANDOFF_STAGE).def --top $(DESIGN) \
+	    --tables $(HANDOFF_CHECK) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    > $(HANDOFF_CHECK)/check.rpt; status=$$?; cat $(HANDOFF_CHECK)/check.rpt; exit $$status
+
+# the hand-off check must fail on a pin moved by one track and on the slow view passed
+# off as the fast one
+HANDOFF_SELFTEST = $(BUILD)/selftest/handoff
+check-handoff-selftest: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/views
+	awk '/PIN apb_clk/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); \
+	    $$4 = sprintf("%.3f", $$4 + 0.048); moved = 0 } { print }' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
+	! cmp -s $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
+	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib $(HANDOFF_SELFTEST)/views
+	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_SELFTEST)/views/$(DESIGN)_ff.lib
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_SELFTEST)/views/$(DESIGN).lef \
+	    HANDOFF_LIB_DIR=$(HANDOFF_SELFTEST)/views HANDOFF_CHECK=$(HANDOFF_SELFTEST)/check > $(HANDOFF_SELFTEST)/check.log 2>&1
+	grep "MISS  lef: pin apb_clk shapes differ" $(HANDOFF_SELFTEST)/check.log
+	grep -m 1 "MISS  timing ff: .* early clock-to-output" $(HANDOFF_SELFTEST)/check.log
+	grep "check_handoff:" $(HANDOFF_SELFTEST)/check.log
+
 clean:
-	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT)
+	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT) \
+	    $(HANDOFF) $(HANDOFF_CHECK)

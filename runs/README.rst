@@ -85,3 +85,5 @@ Records
 * ``rtl_freeze.rst``: the last RTL change (the reset bypass), the joint resets of the
   testbench, the clock-tree fixes and the whole sign-off run that passed.
 * ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.
+* ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
+  nominal delay arcs of the Liberty view, and the check on bad views.

@@ -1,0 +1,492 @@
+===========
+Integration
+===========
+
+``ldpc_decoder`` is delivered to the chip as a hard block, a flat ASAP7 layout of
+299.700 x 149.850 um with eight ``fakeram7_64x256`` SRAMs, two clocks (core_clk at
+889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
+corner. Its ports and their behaviour are given in the Interface specification.
+
+The views are built by ``make handoff`` into ``build/handoff/`` from the layout database
+that ``HANDOFF_STAGE`` names in the Makefile. The figures below come from run
+``handoff_views`` (``runs/handoff_views.rst``) on the layout of run ``rtl_freeze``
+(``build/results/6_route``), which passed the whole sign-off, unless another run is
+named. Leakage recovery will
+replace that layout by ``7_recover``. The views, the clock figures and the port delays
+of the SDC must then be built and measured again, and this manual's tables updated
+from the new run.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``ldpc_decoder.gds``
+     - the signed-off layout, with the SRAMs as empty cells
+     - copied from the stage's GDS
+   * - ``ldpc_decoder.lef``
+     - abstract with the outline, the signal and supply pins, and every used layer closed over the
+       whole outline
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/abstract.tcl``)
+   * - ``ldpc_decoder.v``
+     - netlist of the layout, without supply connections
+     - ``write_verilog`` (``flow/abstract.tcl``)
+   * - ``ldpc_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the block as one cell, ``ldpc_decoder``, in ps and fF
+     - ``write_timing_model`` (``flow/handoff.tcl``)
+   * - ``ldpc_decoder_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of every net of the layout
+     - ``extract_parasitics``, ``write_spef`` (``flow/handoff.tcl``)
+   * - ``ldpc_decoder_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - the block's clocks, exceptions and port budgets in plain numbers
+     - ``flow/handoff.tcl`` from ``constraints/integration.sdc``
+   * - ``clocks_ss.rpt``, ``_tt.rpt``, ``_ff.rpt``
+     - clock arrivals at the registers and SRAMs, from which the tables below are taken
+     - ``flow/handoff.tcl``
+
+The corners are those of the kit's libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Each corner's Liberty and SPEF are written in a session of their own, in which only that
+corner's cell libraries are loaded, so that no arc of another corner can enter the view.
+No driving cell is set on any port when the views are written, so that the chip's timing
+counts only its own drivers and clock tree. ASAP7 has one set of extraction rules, so the three SPEF files carry the same
+parasitics and differ only in the last digit of a few hundred values.
+
+Outline and pins
+================
+
+The outline starts at (0, 0), and the die and the core are the same rectangle. Every pin lies on the outline. Signal pins are
+0.024 um wide and 0.084 um deep, on M4 on the west and east edges and on M5 on the south
+edge. The north edge has no signal pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - ``ing_axis_*`` (141 in, ``ing_axis_tready`` out)
+     - west
+     - M4
+     - 142
+     - y = 47.916 to 93.900
+   * - ``egr_axis_*`` (162 out, ``egr_axis_tready`` in)
+     - east
+     - M4
+     - 163
+     - y = 26.412 to 83.148
+   * - ``core_clk``
+     - south
+     - M5
+     - 1
+     - x = 165.996
+   * - ``apb_clk``
+     - south
+     - M5
+     - 1
+     - x = 196.908
+   * - ``core_rst_n``, ``apb_rst_n``
+     - south
+     - M5
+     - 2
+     - x = 180.300, 183.564
+   * - ``apb_p*`` (47 in, 34 out)
+     - south
+     - M5
+     - 81
+     - x = 166.092 to 210.252
+   * - ``sreq_*`` (17 out, ``sreq_ready`` in)
+     - south
+     - M5
+     - 18
+     - x = 169.836 to 200.652
+   * - ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 32
+     - x = 166.572 to 298.860
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 2
+     - x = 168.108, 181.836
+   * - ``VDD``, ``VSS``
+     - whole outline
+     - M9
+     - 14 straps each
+     - see Supply
+
+Positions are pin centres along the edge. Every pin position is in the LEF, which
+``check-handoff`` compares with the DEF.
+
+Clocks
+======
+
+core_clk (889 ps) and apb_clk (5 ns) are asynchronous to each other, and every path
+between them inside the block ends on a synchronizer or a held handshake register. Each
+clock pin drives its own tree, whose root buffer stands beside the pin. The block's
+uncertainty is 25 ps for setup and 8 ps for hold on both clocks.
+
+The table gives the clock arrival at the block's registers, measured from an edge at the
+clock pin with no slew and counted with the block's derates (5 % early and late). The
+latency is the midpoint of the mean early and the mean late arrival, which is the mean
+clock arrival that the port budgets count from. The SRAM clock pins are fed 40 ps ahead
+of the registers at SS on purpose and are given apart. The last column is the view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` at a clock slew of 0 ps, the
+insertion delay that a chip's clock tree reads from the Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Registers
+     - Early arrival (ps)
+     - Late arrival (ps)
+     - Latency (ps)
+     - SRAM clock pins, late (ps)
+     - View, min and max (ps)
+   * - SS
+     - core_clk
+     - 8,738
+     - 202.2 to 223.9, mean 212.2
+     - 237.1 to 262.4, mean 249.2
+     - 230.7
+     - 186.8 to 218.6
+     - 172.2, 249.9
+   * - SS
+     - apb_clk
+     - 462
+     - 141.4 to 147.2, mean 144.4
+     - 164.2 to 172.5, mean 169.2
+     - 156.8
+     -
+     - 148.8, 164.3
+   * - TT
+     - core_clk
+     - 8,738
+     - 158.8 to 175.9, mean 166.3
+     - 184.5 to 203.8, mean 193.9
+     - 180.1
+     - 148.7 to 174.1
+     - 137.3, 194.1
+   * - TT
+     - apb_clk
+     - 462
+     - 108.8 to 117.9, mean 112.7
+     - 128.0 to 135.3, mean 131.2
+     - 122.0
+     -
+     - 114.6, 128.9
+   * - FF
+     - core_clk
+     - 8,738
+     - 136.2 to 152.8, mean 142.6
+     - 157.5 to 176.3, mean 165.5
+     - 154.1
+     - 128.9 to 151.2
+     - 119.3, 167.9
+   * - FF
+     - apb_clk
+     - 462
+     - 91.8 to 103.2, mean 96.4
+     - 107.2 to 118.2, mean 111.7
+     - 104.1
+     -
+     - 96.7, 112.6
+
+Sign-off gave a mean core_clk latency of 243.0 ps at SS on the same layout (run
+``rtl_freeze``). That figure
+includes the board driver on the clock pin, which the views leave to the chip's own
+tree. The registers' late arrivals spread over 25.3 ps at SS, within the block's limit
+of a tenth of the period.
+
+The views give core_clk a ``minimum_period`` of 846.8 ps at SS, 606.6 ps at TT and
+490.6 ps at FF, from the block's register paths, the SRAM paths among them. The SS
+figure rests on the SRAM's typical view and is an estimate.
+
+Port budgets
+============
+
+Each interface has a budget for the time spent outside the block, the same for inputs
+and outputs, counted from the mean clock arrival at the block's registers. The least
+delay outside is 0 in every case, so the block meets hold at its ports without help from
+outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+   * - ``ing_axis_*``
+     - core_clk
+     - 450
+   * - ``egr_axis_*``
+     - core_clk
+     - 400
+   * - ``sreq_*``
+     - core_clk
+     - 350
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - core_clk
+     - 350
+   * - ``apb_p*``
+     - apb_clk
+     - 2,000
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - apb_clk
+     - 2,000
+
+An input may arrive at most its budget after the registers' mean late clock arrival,
+and not before their mean early arrival. An output is required its budget before the
+mean early arrival and must hold past the mean late arrival. The block's own
+constraints express this with a reference register near the mean. The hand-off SDC
+states it in numbers relative to an ideal edge at the clock pin, one file for each
+corner, so that it sources nothing. At SS the ingest inputs, for example, get
+``-max 699.2`` (450 + 249.2) and ``-min 212.2``, and the egress outputs ``-max 187.8``
+(400 - 212.2) and ``-min -249.2``.
+
+Timed flat on the layout at SS, the hand-off SDC leaves every sampled output 6.1 to
+7.6 ps less slack than the sign-off SDC (run ``handoff_views``). Sign-off's reference
+register shares part of the clock path with the launching register, whose pessimism it
+removes, and its clock pin has the board driver. Inputs differ by the board driver's
+delay and slew, which the chip's own driver replaces.
+
+Timing views
+============
+
+Each Liberty file holds one cell, ``ldpc_decoder``, with setup and hold arcs on every
+timed input, rising-edge arcs on every output, the clock tree paths, pulse widths and
+the minimum period on both clock pins, and the pin capacitances. Outputs carry two arcs
+each, and the one with ``sdf_cond`` holds the early times. The tables of the outputs start
+at their internal net's capacitance (up to 50.6 fF), so the chip's load adds to it.
+
+The setup and hold arcs already hold the block's derates (5 % on cells and nets, 10 % on
+the SRAM). The delay arcs, the clock-to-outputs among them, are nominal at their corner
+and take the chip's cell derate like those of any cell. With a derate other than 5 %
+the setup and hold arcs stay at the block's.
+
+The views model the functional mode (``scan_en`` and ``test_mode`` at 0). ``scan_en``,
+``test_mode`` and the unread inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no
+arc. No input reaches an output without a register. No port has an arc to the clock of
+the other domain. The model leaves out exceptions given with ``-to``, which are the
+clock crossings, all inside the block.
+
+Resets
+======
+
+Both resets are active low and asynchronous. Each is synchronized in its own domain for
+assertion and release, so any port changes only at an edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Least low time
+   * - ``core_rst_n``
+     - core_clk
+     - 4 core_clk cycles alone, and 4 apb_clk cycles (20 ns) from the assertion of
+       ``apb_rst_n`` when both are asserted together, power-up included
+   * - ``apb_rst_n``
+     - apb_clk
+     - 4 apb_clk cycles
+
+Each reset pin feeds only the first flip-flop of its synchronizer, so its path is held to
+one core period (``set_max_delay 889 -ignore_clock_latency``) and has no hold check. The
+views carry a setup arc from each reset pin to its clock, which ``check-handoff`` does not
+compare. The behaviour of the ports during and after each reset is in the Interface
+specification.
+
+Scan
+====
+
+Every flip-flop but those of the two reset synchronizers is on one of 16 chains. The scan
+flip-flops give only QN, so every chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
+     - core_clk
+     - 582 or 583
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - apb_clk
+     - 460
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 889 ps, apb_clk 5 ns
+   * - shift
+     - 1
+     - 1
+     - both 10 ns
+
+In shift mode ``test_mode`` bypasses each reset synchronizer, and the tester drives the
+reset pins as synchronous inputs of their own clock with a budget of 2.0 ns. Both modes
+are signed off. The views cover only func, where the scan ports keep the budgets above.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the only supplies. Their pins are the block's M9 straps, 1.6 um
+wide on a 21.6 um pitch, which run the full height of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - First strap (x, um)
+     - Last strap (x, um)
+   * - VDD
+     - 14
+     - 4.8 to 6.4
+     - 285.6 to 287.2
+   * - VSS
+     - 14
+     - 1.6 to 3.2
+     - 282.4 to 284.0
+
+The supply pins also hold small shapes on M1, M2, M5, M6 and M8 where the block's rails
+and straps end at its edge. They are no connection points for the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, over the SRAMs too
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps, stopping at the keep-out
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal mesh over the whole block
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical mesh over the whole block, the supply pins
+     - 1.6
+     - 21.6
+
+The abstract closes M8 and M9 over the whole outline apart from the pins, so the chip's
+grid joins the block only on the M9 straps. It can do so with straps on the Pad layer
+that cross them and drop V9 vias onto them, or with its own M9 straps laid on the
+block's, which then have to share their x positions. The block's M8 mesh is its own.
+
+Sign-off read a static drop of 0.99 % (6.9 mV) on the block (run ``rtl_freeze``), fed at
+the M9 pins, against the block's limit of 2 %. It was taken at the workload's power at TT,
+73.6 mW with 44.6 mW of it in the SRAMs, and 2 mW more for each SRAM as the limits file
+sets. The SRAM power rests on its typical view and is an estimate. The chip's drop up to the M9 pins comes on top of the block's share.
+
+eFuse keep-out
+==============
+
+The square from x = 249.750 to 299.700 um and y = 99.900 to 149.850 um (49.950 um on a
+side) is kept for the eFuse bank. It holds no cell, no pin and no shape on M1 to M7.
+The M8 and M9 mesh passes over it. The abstract closes every layer over the whole
+outline, the keep-out included, so a chip that needs routing there has to open it by
+hand from the GDS, which holds nothing below M8 in the square.
+
+Limits of the views
+===================
+
+* The SRAM has a typical timing view only. Its paths carry a 10 % derate at every corner,
+  and every figure that rests on them (the minimum period, paths inside the block that
+  start or end at an SRAM, the SRAM power) is an estimate. No port path runs through an
+  SRAM.
+* The IR drop is static, fed at the M9 pins, with no package or bump model and no
+  switching current.
+* The views model the functional mode only. The shift mode, the reset pins in it and
+  ``scan_en`` are not modelled.
+* The obstructions and the M9 pins reach 9 to 23 nm beyond the outline at the south and
+  north edges, as the rails do in the layout.
+* The GDS has no SRAM layout: the SRAMs are empty cells, as in sign-off's LVS, where
+  they are black boxes.
+* The netlist and the SPEF name the block's own nets. A flat chip timing reads the SPEF
+  with ``read_spef -path`` for the block's instance.
+
+Checking the views
+==================
+
+``make check-handoff``, run by ``make handoff``, compares the views with the routed
+block and exits 1 on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compared with
+     - Tolerance
+   * - LEF size, pin names, directions, layers and rectangles
+     - the DEF's die area and pins
+     - exact, to the nanometre
+   * - Liberty setup and hold of sample inputs, late and early clock-to-output of
+       sample outputs, at SS, TT and FF
+     - flat ``report_checks`` on the routed database, extracted afresh, with that
+       corner's libraries alone
+     - 2 ps
+
+The samples are 29 ports: six of the ingest interface, six of the egress, four of the
+soft-read request, seven of APB and six scan ports of both clocks. Both sides are timed
+with the corner's hand-off SDC and the block's derates, and the Liberty side through a
+wrapper that holds the block's cell alone, so the slacks differ only where the arcs do.
+The largest gap was 0.54 ps (SS), from the output tables' interpolation in the load.
+The tolerance of 2 ps is well below what the faults that the check is for would show:
+in run ``handoff_views`` a lost derate moved the outputs by 9 to 28 ps and another
+corner's libraries by up to 273 ps.
+
+Not compared: the obstructions, the GDS, the SPEF, the netlist, the budgets in the SDC,
+the reset pins, the ports outside the samples and the shift mode.
+
+``make check-handoff-selftest`` runs the check on a LEF with ``apb_clk`` moved by one
+M5 track and on the SS Liberty passed off as the FF one. It passes only if the check
+fails on both.
