@@ -84,6 +84,8 @@ Records
 * ``layout_checks_bad_input.rst``: the own checks of the routed block on tampered inputs.
 * ``rtl_freeze.rst``: the last RTL change (the reset bypass), the joint resets of the
   testbench, the clock-tree fixes and the whole sign-off run that passed.
+* ``equivalence.rst``: registers paired one to one in ``make equivalence``, and the 545
+  popcount bits that the sign-off's rtl check leaves to random cycles.
 * ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.
 * ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
   nominal delay arcs of the Liberty view, and the check on bad views.

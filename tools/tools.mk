@@ -6,7 +6,7 @@ POPPY ?= poppy
 TOOL_VERSIONS = $(shell $(GATESYN) --version 2>/dev/null | head -1) $(shell $(LAYPNR) -version 2>/dev/null | head -1) \
                 $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 
-TOOL_FILES = tools/tools.mk tools/synth.tcl tools/failing_messages.txt tools/strip_ports.py
+TOOL_FILES = tools/tools.mk tools/synth.tcl tools/failing_messages.txt tools/strip_ports.py tools/pair_registers.py
 
 # repair on the routed layout, by the router's own command
 ROUTE_HOOKS = tools/post_route.tcl
@@ -32,7 +32,10 @@ endef
 # equivalence of the placed netlist with the RTL
 # The checker refuses links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level down. Scan outputs are taken off both sides, and scan_en and
-# test_mode are held low, so the proof covers the functional mode.
+# test_mode are held low, so the proof covers the functional mode. Registers are paired
+# one to one by name. The reference numbers its word registers, so pair_registers.py
+# splits them into flip-flops named after the netlist's cells, because pairing by
+# behaviour alone swapped registers that act alike.
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
 EQUIV_LIBS = $(shell tclsh flow/liberty_files.tcl)
 EQUIV_BUDGET_S ?= 1200
@@ -40,7 +43,9 @@ EQUIV_BUDGET_S ?= 1200
 define equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-    -I $(RTL_DIR) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+    -I $(RTL_DIR) -o $(EQUIV_DIR)/rtl_reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+cp $(EQUIV_DIR)/rtl_reference.v.boxes $(EQUIV_DIR)/in/reference.v.boxes
+python3 tools/pair_registers.py $(SYNTH_DIR)/stages/ladder.txt < $(EQUIV_DIR)/rtl_reference.v > $(EQUIV_DIR)/in/reference.v
 python3 tools/strip_ports.py scan_out < $(1) > $(EQUIV_DIR)/in/placed.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 { echo "input_paths:"; \
@@ -49,9 +54,9 @@ cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
   echo "verilog_design1_top: '$(DESIGN)'"; \
   echo "verilog_design2_top: '$(DESIGN)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
-  echo "mode: replace"; \
+  echo "registers: paired"; \
   echo "golden_x: free"; \
-  echo "coarse_cells: true"; \
+  echo "coarse_cells: words"; \
   echo "clock: [core_clk, apb_clk]"; \
   echo "constants: {scan_en: 0, test_mode: 0}"; \
   echo "control_rule: off"; \
