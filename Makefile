@@ -20,6 +20,7 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include tools/activity.mk
 
 FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
@@ -30,7 +31,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest clean FORCE
+    check-handoff-selftest recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -50,6 +51,10 @@ $(STAMPS)/droute.sha256: $(RESULTS)/5_groute.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/5_groute.odb $(RESULTS)/5_groute.guide flow/droute.tcl $(ROUTE_HOOKS) $(TIMING_COMMON)
 $(STAMPS)/gds.sha256: $(RESULTS)/6_route.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/6_route.def flow/stream_gds.py
+$(STAMPS)/recover.sha256: $(RESULTS)/6_route.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/6_route.odb flow/recover.tcl $(TIMING_COMMON)
+$(STAMPS)/recover_gds.sha256: $(RESULTS)/7_recover.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/7_recover.def flow/stream_gds.py
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -91,14 +96,28 @@ droute: $(RESULTS)/6_route.odb
 $(RESULTS)/6_route.odb: $(STAMPS)/droute.sha256
 	$(call layout,flow/droute.tcl,$(LOGS)/8_droute.log)
 
-# GDS merge of the final DEF with the cell layouts
+# GDS merge of a DEF with the cell layouts: $(1) DEF, $(2) GDS, $(3) log
+define stream_gds
+$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef \
+        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --allow-empty '^fakeram7_' --out $(2) > $(3) 2>&1
+endef
+
+# GDS of the final DEF
 gds: $(RESULTS)/6_route.gds
 $(RESULTS)/6_route.gds: $(STAMPS)/gds.sha256
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(RESULTS)/6_route.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach flavour,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef \
-	        --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-	    --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --allow-empty '^fakeram7_' --out $@ > $(LOGS)/9_gds.log 2>&1
+	$(call stream_gds,$(RESULTS)/6_route.def,$@,$(LOGS)/9_gds.log)
+
+# leakage recovery by threshold swaps on the closed layout, its GDS
+recover: $(RESULTS)/7_recover.odb
+$(RESULTS)/7_recover.odb: $(STAMPS)/recover.sha256
+	$(call layout,flow/recover.tcl,$(LOGS)/12_recover.log)
+
+recover-gds: $(RESULTS)/7_recover.gds
+$(RESULTS)/7_recover.gds: $(STAMPS)/recover_gds.sha256
+	$(call stream_gds,$(RESULTS)/7_recover.def,$@,$(LOGS)/13_recover_gds.log)
 
 image: $(REPORTS)/placement.png
 $(REPORTS)/placement.png: $(RESULTS)/3_place.odb flow/image.tcl
@@ -206,6 +225,55 @@ check-vt-share: $(RESULTS)/6_route.odb
 	python3 flow/check_vt_share.py $(RESULTS)/6_route.v --max-slvt $(SLVT_PERCENT) > $(REPORTS)/vt_share.rpt; \
 	    status=$$?; cat $(REPORTS)/vt_share.rpt; exit $$status
 
+# own checks of the recovered block
+RVT_PERCENT = 35
+POWER = $(BUILD)/power
+BENCH_FILES = tb/models/fakeram7_64x256.sv tb/ldpc_tb_pkg.sv tb/ldpc_decoder_tb.sv
+
+$(RESULTS)/7_recover.v $(RESULTS)/7_recover.def $(RESULTS)/7_recover_TT.spef $(RESULTS)/6_route.spef: \
+    $(RESULTS)/7_recover.odb ;
+
+check-vt-mix: $(RESULTS)/7_recover.v
+	python3 flow/check_vt_share.py $(RESULTS)/7_recover.v --max-slvt $(SLVT_PERCENT) --min-rvt $(RVT_PERCENT) \
+	    > $(REPORTS)/vt_mix_recovered.rpt; status=$$?; cat $(REPORTS)/vt_mix_recovered.rpt; exit $$status
+
+# activity of the testbench's workload run on the closed netlist; a swap between flavours
+# renames nothing, so the one file serves the closed and the recovered layout
+activity: $(POWER)/workload.saif
+$(POWER)/workload.saif: $(RESULTS)/6_route.odb tests/power/workload_dump.sv tools/activity.mk $(BENCH_FILES)
+	mkdir -p $(POWER)
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(RESULTS)/6_route.v > $(POWER)/closed_sim.v
+	$(call workload_activity,$(POWER),$(BENCH_FILES) $(POWER)/closed_sim.v $(CELL_MODELS) tests/power/workload_dump.sv,\
+	    +test=workload +saif=$@,$(POWER)/workload.log)
+
+# power of one layout at TT on that activity: $(1) database, $(2) parasitics, $(3) report
+define leakage_report
+env LEAKAGE_DB=$(1) LEAKAGE_SPEF=$(2) LEAKAGE_SAIF=$(POWER)/workload.saif LEAKAGE_SCOPE=ldpc_decoder_tb/dut \
+    LEAKAGE_REPORT=$(3) $(call layout,flow/leakage.tcl,$(LOGS)/$(notdir $(basename $(3))).log)
+endef
+
+check-leakage: $(POWER)/workload.saif $(RESULTS)/7_recover_TT.spef
+	$(call leakage_report,$(RESULTS)/6_route.odb,$(RESULTS)/6_route.spef,$(REPORTS)/leakage_closed.rpt)
+	$(call leakage_report,$(RESULTS)/7_recover.odb,$(RESULTS)/7_recover_TT.spef,$(REPORTS)/leakage_recovered.rpt)
+	python3 flow/check_leakage.py $(REPORTS)/leakage_closed.rpt $(REPORTS)/leakage_recovered.rpt \
+	    > $(REPORTS)/leakage.rpt; status=$$?; cat $(REPORTS)/leakage.rpt; exit $$status
+
+# each check of the recovered block must fail on a bad copy of its input
+recover-checks-selftest: $(RESULTS)/7_recover.v
+	mkdir -p $(BUILD)/selftest
+	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_L /' $(RESULTS)/7_recover.v > $(BUILD)/selftest/no_rvt.v
+	! python3 flow/check_vt_share.py $(BUILD)/selftest/no_rvt.v --max-slvt $(SLVT_PERCENT) --min-rvt $(RVT_PERCENT) \
+	    > $(BUILD)/selftest/no_rvt.log 2>&1
+	grep "MISS  RVT" $(BUILD)/selftest/no_rvt.log
+	test -s $(REPORTS)/leakage_closed.rpt || { echo "run make check-leakage first"; exit 1; }
+	! python3 flow/check_leakage.py $(REPORTS)/leakage_closed.rpt $(REPORTS)/leakage_closed.rpt \
+	    > $(BUILD)/selftest/same_layout.log 2>&1
+	grep "MISS  standard-cell leakage" $(BUILD)/selftest/same_layout.log
+	sed '/^activity /d' $(REPORTS)/leakage_recovered.rpt > $(BUILD)/selftest/no_activity.rpt
+	! python3 flow/check_leakage.py $(REPORTS)/leakage_closed.rpt $(BUILD)/selftest/no_activity.rpt \
+	    > $(BUILD)/selftest/no_activity.log 2>&1
+	grep "MISS  recovered: no activity" $(BUILD)/selftest/no_activity.log
+
 check-routed-floorplan: $(RESULTS)/6_route.odb
 	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings flow/settings.tcl \
 	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/6_route.v --start-netlist $(SYNTH_NETLIST) \
@@ -311,4 +379,4 @@ check-handoff-selftest: $(HANDOFF_VIEWS)
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT) \
-	    $(HANDOFF) $(HANDOFF_CHECK)
+	    $(HANDOFF) $(HANDOFF_CHECK) $(POWER)

@@ -499,3 +499,143 @@ in SLVT (about 5,500 cells):
      - 20
    * - total (693 with the 5% derate), against 889 - 25 = 864
      - 660
+
+Leakage recovery
+================
+
+Once the block is closed, its routed layout is taken through one more stage,
+``flow/recover.tcl``, which changes standard cells to a higher threshold
+flavour wherever every path keeps its slack. The aim is the most leakage that
+timing allows, not a Vt mix that only just meets its bound. The stage starts
+from the closed database and writes the recovered one, with its netlist, DEF,
+parasitics and GDS.
+
+Vt mix
+------
+
+Every figure of the Vt mix counts the same cells: each standard cell of the
+netlist, by the flavour in its name (``_R``, ``_L``, ``_SL``). Fill, taps and
+decap cells carry no logic and are left out, as are the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Counted
+   * - Logic, port buffers, ties
+     - yes
+   * - Flip-flops, scan flip-flops, reset synchronizers
+     - yes
+   * - Clock tree buffers, clock gates, SRAM clock buffers
+     - yes
+   * - Hold and repair buffers
+     - yes
+   * - Fill, taps, decap
+     - no
+   * - SRAMs
+     - no
+
+Leakage
+-------
+
+Leakage is reported at TT (0.7 V, 25 C) on the activity of the testbench's
+sustained workload run (``+test=workload``, twelve codewords at four
+iterations, 7.41 us with reset and configuration). The run is simulated on
+the closed routed netlist, two-state from a random start, and its activity is
+kept as SAIF. A swap between flavours renames no instance and no net, so the
+same file annotates the closed and the recovered layout, each with the
+parasitics extracted from its own database. The report gives the leakage of
+the whole block, that of the SRAMs, the difference (the standard cells) and
+the share of total power.
+
+Swaps
+-----
+
+A cell may go from SLVT to LVT or RVT, or from LVT to RVT. The two masters
+must have the same size, the same pins with the same shapes and the same metal
+obstructions, so that only their implant layers differ. No cell is added,
+removed or moved, and no wire changes, so the placement and routing of the
+closed layout stand and only the GDS is written again.
+
+These cells keep their flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - Every cell that drives a clock network: tree buffers, clock gates, the
+       SRAM clock buffers and their repeaters
+     - The tree was balanced with them, and its pin slew has little margin
+       (59.5 ps against 60 ps at SS on the closed layout).
+   * - The reset synchronizer cells
+     - They are marked untouchable in layout and are already RVT.
+   * - The buffer and inverter trees of ``scan_en`` and ``test_mode``
+     - Both inputs are held by case analysis in each mode, so the timer sees
+       no slew on these trees, while sign-off's limits still apply to them.
+
+Flip-flops are clock sinks and may change. A higher threshold lowers their
+clock pin capacitance (SDFHx1 at SS: 0.476 fF in SLVT, 0.448 fF in RVT), so
+no clock slew rises.
+
+Kept-back slack
+---------------
+
+The constraints already carry the 5% derates for on-chip variation. On top
+of them every path keeps the flow's own margin, and an endpoint that had less
+than that on the closed layout may not lose any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - SS
+     - 10
+     - 10
+   * - FF
+     - 10
+     - 10
+
+The margin also covers the change from the flow's extraction to sign-off's.
+On the closed layout the flow read 42.2 ps of setup slack (func, SS) and
+10.1 ps of hold slack (FF), where sign-off read 52.7 ps and 9.1 ps. Setup is
+therefore 10.5 ps pessimistic in the flow and hold 1.0 ps optimistic, which
+the 10 ps of hold margin takes up.
+
+Order of swaps
+--------------
+
+Each possible swap is ranked by the leakage that it saves, from the TT
+Liberty's state-independent value, over the delay that it adds, from the
+centre of the first rise table of the SS Liberty. The highest flavour is
+offered first, and LVT only where RVT does not fit. The swaps are made in
+rounds of at most 6,000, with shares of 8, 4, 2 and 1. In a round a swap is
+made when the worst setup slack through the cell, and through the outputs of
+the cells that it drives, exceeds the kept-back slack by the share times its
+added delay. The timer takes the worst slew over a cell's inputs, so a slower
+driver also slows paths that only pass its loads, which is why those outputs
+count. A share above 1 leaves room for other swaps on the same paths.
+
+Timing after each round
+-----------------------
+
+After each round the layout is timed in all four scenes (func and shift, each
+at SS and FF) on the parasitics extracted from the closed layout, which a
+swap does not change. Every endpoint below its kept-back slack takes back the
+round's swaps on its worst path, lowest rank first, until their added delay
+covers the shortfall. Where the path holds none, the swaps on cells that share
+a net with it are taken back, and failing those, the swaps in its fan-in cone
+six cells deep. Every new violation of a slew, capacitance or fanout limit
+takes back the round's swaps that share a net with the cells on its net, or
+failing those, the swaps in its fan-in cone. From the fourth pass on, every
+swap of the round on and beside a failing path is taken back. A failure with
+no swap of the round near it takes back the lower-ranked half of the round's
+swaps, and after fourteen passes what is left of the round is taken back. A
+swap that was taken back is not offered again, but a lower flavour of the same
+cell still is.
+
+Finally the recovered layout is extracted again and timed once more on its
+own parasitics, and the parasitics are written for SS, FF and TT. The kit
+has one set of extraction rules, so the three files hold the same values.

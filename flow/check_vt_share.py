@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of the standard cells")
+    parser.add_argument("--min-rvt", type=float, help="percent of the standard cells")
     args = parser.parse_args()
 
     count = collections.Counter()
@@ -32,12 +33,21 @@ def main():
     for flavour in ("SLVT", "LVT", "RVT"):
         print(f"{flavour:5} {count[flavour]:7d}  {100.0 * count[flavour] / total:5.1f}%")
     print(f"cells {total:7d}, not counted: {dict(unknown)}")
+    misses = []
     share = 100.0 * count["SLVT"] / total
     if share > args.max_slvt:
-        print(f"MISS  SLVT {share:.1f}% of the standard cells, at most {args.max_slvt:.0f}%")
-        print("0 passed, 1 failed")
+        misses.append(f"SLVT {share:.1f}% of the standard cells, at most {args.max_slvt:.0f}%")
+    checks = 1
+    if args.min_rvt is not None:
+        checks += 1
+        share = 100.0 * count["RVT"] / total
+        if share < args.min_rvt:
+            misses.append(f"RVT {share:.1f}% of the standard cells, at least {args.min_rvt:.0f}%")
+    for miss in misses:
+        print(f"MISS  {miss}")
+    print(f"{checks - len(misses)} passed, {len(misses)} failed")
+    if misses:
         sys.exit(1)
-    print("1 passed, 0 failed")
 
 
 if __name__ == "__main__":

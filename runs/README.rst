@@ -65,6 +65,14 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 6 (first route), 5 (after repair)
      - 0 (router), sign-off DRC passed
      - 9,459 of cells without fill and taps (sign-off), 21,539 with macros and taps at placement
+   * - ``leakage_recovery`` (closed layout of ``rtl_freeze``)
+     - threshold swaps on the routed layout, timing sign-off
+     - 16.1 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 9.0 (sign-off, FF)
+     - unchanged (no rerouting)
+     - not run
+     - not recorded
 
 Records
 =======
@@ -89,3 +97,6 @@ Records
 * ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.
 * ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
   nominal delay arcs of the Liberty view, and the check on bad views.
+* ``leakage_recovery.rst``: the threshold swaps on the closed layout of ``rtl_freeze``, the
+  Vt mix and leakage at TT before and after, the timing sign-off of the recovered layout,
+  and the own checks of the recovered block on bad inputs.
