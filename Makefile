@@ -31,7 +31,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
+    check-handoff-selftest release recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -304,18 +304,32 @@ drc-seeds: $(RESULTS)/6_route.gds
 	    $(BUILD)/signoff/$(DESIGN)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc_seed$(seed)/drc) > $(REPORTS)/drc_windows.rpt; \
 	    status=$$?; cat $(REPORTS)/drc_windows.rpt; exit $$status
 
-# the whole sign-off of the routed block, then every own check; any miss fails the target
-OWN_CHECKS = layout-checks check-floorplan check-floorplan-selftest equivalence scan-sim reset-sim drc-seeds
+# both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
+CLOSED_CHECKS = layout-checks check-floorplan check-floorplan-selftest equivalence scan-sim reset-sim drc-seeds
+RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest
 
-signoff: $(RESULTS)/6_route.gds
+define whole_signoff
+signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOGS)/$(2).log; tail -1 $(LOGS)/$(2).log; \
+    tail -1 $(LOGS)/$(2).log | grep -q "^SIGNOFF PASS"
+endef
+
+signoff: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(call whole_signoff,signoff/$(DESIGN).toml,signoff_closed) || status=1; \
+	for check in $(CLOSED_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	$(call whole_signoff,signoff/$(DESIGN)_recovered.toml,signoff_recovered) || status=1; \
+	for check in $(RECOVERED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
+# the release bars on the recovered layout, after make signoff
+release: $(RESULTS)/7_recover.gds
+	signoff run signoff/$(DESIGN)_recovered.toml --release --out $(BUILD)/release
+
 # hand-off views of the final layout
-HANDOFF_STAGE ?= 6_route
+HANDOFF_STAGE ?= 7_recover
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
