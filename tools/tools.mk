@@ -11,6 +11,9 @@ TOOL_FILES = tools/tools.mk tools/synth.tcl tools/failing_messages.txt tools/str
 # repair on the routed layout, by the router's own command
 ROUTE_HOOKS = tools/post_route.tcl
 
+# repair on global routes, limited to failing paths and to ends under the hold margin
+GROUTE_HOOKS = tools/groute_repair.tcl
+
 # synthesis: $(1) output folder, $(2) log
 define synthesize
 env SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
@@ -20,7 +23,7 @@ endef
 # layout step: $(1) script, $(2) log
 define layout
 env RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    POST_ROUTE_TCL=$(ROUTE_HOOKS) $(LAYPNR) -exit $(1) > $(2) 2>&1
+    POST_ROUTE_TCL=$(ROUTE_HOOKS) GROUTE_REPAIR_TCL=$(GROUTE_HOOKS) $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
 
 # messages that fail a run: $(1) logs
