@@ -30,8 +30,8 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
-    check-hold-buffers check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest release recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
+    check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
+    check-handoff-selftest release scan-sim-routed reset-sim-routed recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -44,9 +44,9 @@ $(STAMPS)/scan.sha256: $(RESULTS)/1_floorplan.odb FORCE
 $(STAMPS)/place.sha256: $(RESULTS)/2_scan.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(FLOW_COMMON)
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ $(RESULTS)/3_place.odb flow/cts.tcl $(TIMING_COMMON)
+	@$(STAMP) $@ $(RESULTS)/3_place.odb flow/cts.tcl flow/scan_order.tcl $(TIMING_COMMON)
 $(STAMPS)/groute.sha256: $(RESULTS)/4_cts.odb FORCE
-	@$(STAMP) $@ $(RESULTS)/4_cts.odb flow/groute.tcl $(TIMING_COMMON)
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb flow/groute.tcl $(GROUTE_HOOKS) $(TIMING_COMMON)
 $(STAMPS)/droute.sha256: $(RESULTS)/5_groute.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/5_groute.odb $(RESULTS)/5_groute.guide flow/droute.tcl $(ROUTE_HOOKS) $(TIMING_COMMON)
 $(STAMPS)/gds.sha256: $(RESULTS)/6_route.odb FORCE
@@ -207,6 +207,10 @@ reset-sim: $(DFT)/placed_sim.v
 	$(call simulate,reset_tb,tests/reset/reset_tb.sv $< $(CELL_MODELS) $(SRAM_MODEL),$(RESET_ARGS),$(DFT)/reset/placed.log)
 	grep -h "^reset_tb" $(DFT)/reset/placed.log && grep -q "^reset_tb: PASS" $(DFT)/reset/placed.log
 
+# the chains are ordered anew after the clock tree, so the routed netlist is simulated too
+scan-sim-routed reset-sim-routed: %-routed: $(RESULTS)/6_route.odb
+	$(MAKE) --no-print-directory $* PLACED_NETLIST=$(RESULTS)/6_route.v DFT=$(BUILD)/dft_routed
+
 # own checks of the routed block
 CLOCK_SLEW_PS = 60
 CLOCK_SKEW_SHARE = 0.1
@@ -220,6 +224,16 @@ check-clock-tree: $(RESULTS)/6_route.odb
 check-hold-buffers: $(RESULTS)/6_route.odb
 	python3 flow/check_hold_buffers.py --def $(RESULTS)/6_route.def --netlist $(RESULTS)/6_route.v \
 	    --max-buffers $(HOLD_BUFFER_PLAN) > $(REPORTS)/hold_buffers.rpt; status=$$?; cat $(REPORTS)/hold_buffers.rpt; exit $$status
+
+# the hold buffer check must fail on a hold buffer cut from its driver
+check-hold-buffers-selftest: $(RESULTS)/6_route.odb
+	mkdir -p $(BUILD)/selftest
+	sed -E '0,/(HB[0-9]xp67_ASAP7_75t_[A-Z]+ hold[0-9]+ \(\.A\()[^)]+\)/s//\1loose_net)/' \
+	    $(RESULTS)/6_route.v > $(BUILD)/selftest/loose_hold.v
+	! cmp -s $(RESULTS)/6_route.v $(BUILD)/selftest/loose_hold.v
+	! python3 flow/check_hold_buffers.py --def $(RESULTS)/6_route.def --netlist $(BUILD)/selftest/loose_hold.v \
+	    --max-buffers $(HOLD_BUFFER_PLAN) > $(BUILD)/selftest/loose_hold.log 2>&1
+	grep "MISS  .* hold buffers with no driver or no load" $(BUILD)/selftest/loose_hold.log
 
 check-vt-share: $(RESULTS)/6_route.odb
 	python3 flow/check_vt_share.py $(RESULTS)/6_route.v --max-slvt $(SLVT_PERCENT) > $(REPORTS)/vt_share.rpt; \
@@ -305,7 +319,8 @@ drc-seeds: $(RESULTS)/6_route.gds
 	    status=$$?; cat $(REPORTS)/drc_windows.rpt; exit $$status
 
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
-CLOSED_CHECKS = layout-checks check-floorplan check-floorplan-selftest equivalence scan-sim reset-sim drc-seeds
+CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
+    scan-sim-routed reset-sim-routed drc-seeds
 RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest
 
 define whole_signoff

@@ -11,6 +11,14 @@ from check_floorplan import read_netlist  # noqa: E402
 HOLD = re.compile(r"^hold\d+$")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")
 SRAM_INPUTS = re.compile(r"^(wd_in|addr_in|we_in|ce_in)")
+FLOP = re.compile(r"^(SDFH|DFFHQN)x\d_ASAP7_75t_")
+OUTPUTS = ("Y", "QN", "Q", "GCLK")
+CLASSES = ("scan shift", "ports", "SRAM inputs", "functional")
+RULE = """class of a hold buffer, by the run of buffers and inverters it stands in
+  scan shift   the run ends on an SI pin of a scan flop
+  ports        else, it starts at an input port or ends at an output port
+  SRAM inputs  else, it ends on an SRAM input pin
+  functional   else, it runs from a register or gate to register or gate pins"""
 
 
 def read_places(path):
@@ -40,6 +48,66 @@ def read_macro_pins(path, master):
                 pins[pin] = value.strip().lstrip("\\")
         macros[match.group(1).lstrip("\\")] = pins
     return macros
+
+
+def read_ports(path):
+    text = pathlib.Path(path).read_text()
+    ports = {}
+    for direction, names in re.findall(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        for name in names.split(","):
+            ports[name.strip().lstrip("\\")] = direction
+    return ports
+
+
+def classify(holds, instances, net_pins, ports, sram_nets):
+    def port_of(net):
+        return ports.get(net) or ports.get(re.sub(r"\[\d+\]$", "", net))
+
+    classes = {}
+    for name in holds:
+        pins = instances[name][1]
+        ends, seen, todo = set(), set(), [pins.get("Y", "")]
+        while todo:
+            net = todo.pop()
+            if net in seen or not net:
+                continue
+            seen.add(net)
+            if port_of(net) == "output":
+                ends.add("output")
+            if net in sram_nets:
+                ends.add("sram")
+            for load, pin in net_pins.get(net, []):
+                master, load_pins = instances[load]
+                if pin in OUTPUTS:
+                    continue
+                if BUFFER.match(master) and pin == "A":
+                    todo.append(load_pins.get("Y", ""))
+                elif pin == "SI" and FLOP.match(master):
+                    ends.add("scan")
+                else:
+                    ends.add("pin")
+        start, net = None, pins.get("A", "")
+        for _ in range(256):
+            drivers = [load for load, pin in net_pins.get(net, []) if pin in OUTPUTS]
+            if not drivers:
+                start = "input" if port_of(net) == "input" else None
+                break
+            master, driver_pins = instances[drivers[0]]
+            if not BUFFER.match(master):
+                start = "cell"
+                break
+            net = driver_pins.get("A", "")
+        if start is None or not ends:
+            classes[name] = None
+        elif "scan" in ends:
+            classes[name] = "scan shift"
+        elif start == "input" or "output" in ends:
+            classes[name] = "ports"
+        elif "sram" in ends:
+            classes[name] = "SRAM inputs"
+        else:
+            classes[name] = "functional"
+    return classes
 
 
 def main():
@@ -97,6 +165,14 @@ def main():
                 zone = "channel"
         zones[zone] += 1
 
+    # classes of the hold buffers
+    sram_nets = {net for pins in macros.values() for pin, net in pins.items() if SRAM_INPUTS.match(pin)}
+    classes = classify(holds, instances, net_pins, read_ports(args.netlist), sram_nets)
+    loose = sorted(name for name, group in classes.items() if group is None)
+    if loose:
+        misses.append(f"{len(loose)} hold buffers with no driver or no load, first {loose[:3]}")
+    counts = collections.Counter(classes.values())
+
     inputs = len(per_pin)
     buffered = sum(1 for count in per_pin.values() if count)
     print(f"hold buffers in the block      {len(holds)}")
@@ -107,6 +183,13 @@ def main():
         print(f"most on one SRAM input         {max(per_pin.values())}")
     for zone in ("channel", "band"):
         print(f"SRAM hold buffers in the {zone:8} {zones[zone]}")
+    print()
+    print(RULE)
+    for group in CLASSES:
+        print(f"  {group:12} {counts[group]:6}")
+    print(f"  {'unclassed':12} {counts[None]:6}")
+    print(f"  {'total':12} {sum(counts.values()):6}")
+    print()
     if len(holds) > args.max_buffers:
         misses.append(f"{len(holds)} hold buffers, over the {args.max_buffers} planned")
     for miss in misses:

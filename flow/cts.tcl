@@ -222,9 +222,167 @@ dict for {inst clock} $macro_clocks {
     puts [format "cts: %s latency %.1f ps" [$inst getName] [late_arrival [$inst getName]/$macro_clock_pin]]
 }
 
+# port registers on buffers of their own
+# Input ports are timed from the mean register latency, with the early derate on that
+# reference, the late one on the capture clock and no common path credit. Registers that
+# take an input port into D sat on deep leaves and missed hold by up to 38 ps at FF before
+# repair (ing_axis_tdata[50] to u_ingest.beat_data[50]). They are hung in groups on buffers
+# of their own, each fed from the tree net that brings its edge closest to port_clock_advance
+# before the mean register latency.
+set port_clock_advance 15
+set port_group_size 24
+set port_skip [concat $clock_ports $case_ports {scan_in* *_rst_n}]
+set port_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [tree_root [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} continue
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            set port [[lindex [$net getBTerms] 0] getName]
+            if {![llength [lmap pattern $port_skip { if {[string match $pattern $port]} { set pattern } else continue }]]} {
+                dict lappend port_flops $root $inst
+            }
+            break
+        }
+        set driver [tree_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set group_index 0
+set emptied {}
+dict for {root members} $port_flops {
+    set registers [dict get $latencies $root]
+    set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $port_clock_advance}]
+    set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set members [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $members]
+    set group_count [expr {int(ceil([llength $members] / double($port_group_size)))}]
+    for {set group 0} {$group < $group_count} {incr group} {
+        set from [expr {$group * [llength $members] / $group_count}]
+        set to [expr {($group + 1) * [llength $members] / $group_count - 1}]
+        set flops [lrange $members $from $to]
+        set x [expr {round([tcl::mathop::+ {*}[lmap inst $flops { lindex [$inst getLocation] 0 }]] / double([llength $flops]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap inst $flops { lindex [$inst getLocation] 1 }]] / double([llength $flops]))}]
+        set name port_clock_$group_index
+        incr group_index
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+        set buffer_net [odb::dbNet_create $block $name]
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set old_nets {}
+        foreach inst $flops {
+            set pin [$inst findITerm CLK]
+            lappend old_nets [$pin getNet]
+            $pin disconnect
+            $pin connect $buffer_net
+        }
+
+        # rank the tree nets within reach by the driver's arrival and the distance, then time the best few
+        set ranked {}
+        dict for {net net_root} $tree {
+            if {$net_root ne $root} continue
+            set driver [tree_driver $net]
+            lassign [$driver getLocation] driver_x driver_y
+            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+            if {$distance > $clock_buffer_distance} continue
+            set guess [expr {[late_arrival [$driver getName]/Y] + $sram_wire_delay * $distance}]
+            lappend ranked [list [expr {abs($guess - $target)}] $net]
+        }
+        set best ""
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 $sram_clock_tries-1] {
+            set net [lindex $entry 1]
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set arrivals [lmap inst $flops { late_arrival [$inst getName]/CLK }]
+            set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+                set best $net
+                set best_arrival $arrival
+            }
+            [$buffer findITerm A] disconnect
+        }
+        if {$best eq ""} { error "cts: no tree net of $root within reach of $name" }
+        [$buffer findITerm A] connect $best
+        puts [format "cts: %s drives %d port registers from %s, latency %.1f ps against %.1f ps" $name \
+            [llength $flops] [$best getName] $best_arrival $target]
+        lappend emptied {*}$old_nets
+    }
+}
+
+# leaf buffers left with no load
+foreach net [lsort -unique $emptied] {
+    if {[llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy [tree_driver $net]
+    odb::dbNet_destroy $net
+}
+global_connect
+
+# stronger drivers on clock nets near the slew limit
+# A BUFx12f drove nine leaf buffers spread over 55 um, and an ICGx1 drove the root buffer of
+# its gated tree. After routing their loads read 59.5 and 59.0 ps at SS against the 60 ps
+# limit of the clock network. Each driver of a clock net with a pin over clock_slew_target at
+# the slow corner takes the next size of its kind, for a few rounds.
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_slew_target 45
+set clock_slew_rounds 3
+set driver_steps {}
+foreach family [list $clock_buffers $clock_gate_sizes] {
+    foreach smaller [lrange $family 0 end-1] larger [lrange $family 1 end] {
+        dict set driver_steps $smaller $larger
+    }
+}
+set_mode [lindex $timing_modes 0]
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    set nets [lmap port $clock_ports { [$block findBTerm $port] getNet }]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+            set load [$iterm getInst]
+            set output [expr {[string match ICG* [[$load getMaster] getName]] ? "GCLK" : "Y"}]
+            if {[$load findITerm $output] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}
+                && [string match {[BI][UC]*} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm $output] getNet]
+            }
+        }
+        set driver [tree_driver $net]
+        if {$driver eq "" || $worst <= $clock_slew_target} continue
+        set master [[$driver getMaster] getName]
+        lassign [split $master _] size
+        set suffix [string range $master [string length $size] end]
+        if {[dict exists $driver_steps $master]} {
+            set larger [dict get $driver_steps $master]
+        } elseif {[dict exists $driver_steps $size]} {
+            set larger [dict get $driver_steps $size]$suffix
+        } else {
+            continue
+        }
+        $driver swapMaster [$db findMaster $larger]
+        puts [format "cts: round %d, %s from %s to %s, %.1f ps at its loads" $round [$driver getName] $master $larger $worst]
+        incr upsized
+    }
+    if {!$upsized} break
+}
+
 # timing with the tree
 set ::clock_tree_built 1
 source $flow_dir/modes.tcl
+source $flow_dir/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/cts_skew.rpt
 report_check_types -max_delay -min_delay -scenes [get_scenes] > $::env(REPORTS_DIR)/cts_before_repair.rpt

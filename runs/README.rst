@@ -73,6 +73,14 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - unchanged (no rerouting)
      - not run
      - not recorded
+   * - ``hold_buffers``
+     - routed, filled, GDS, sign-off timing group and own checks only
+     - 52.6 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 8.3 (sign-off, FF)
+     - 2 (after repair)
+     - 0 (router), sign-off DRC not run
+     - 9,079 of cells without fill and taps (own count from the DEF)
 
 Records
 =======
@@ -94,6 +102,9 @@ Records
   testbench, the clock-tree fixes and the whole sign-off run that passed.
 * ``equivalence.rst``: registers paired one to one in ``make equivalence``, and the 545
   popcount bits that the sign-off's rtl check leaves to random cycles.
+* ``hold_buffers.rst``: the hold paths before each repair by class, the chains in clock
+  tree order, the port register clocks, the repairs kept to ends under the margin and the
+  stronger clock drivers that took the worst clock pin from 59.5 to 47.4 ps at SS.
 * ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.
 * ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
   nominal delay arcs of the Liberty view, and the check on bad views.
