@@ -31,7 +31,8 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest release scan-sim-routed reset-sim-routed recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
+    check-handoff-selftest release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
+    recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
 # stage inputs by content
@@ -167,6 +168,15 @@ ci-flow: check-messages check-floorplan image summary
 equivalence: $(BUILD)/equivalence/run.log
 $(BUILD)/equivalence/run.log: $(RESULTS)/3_place.odb
 	$(call equivalence,$(RESULTS)/3_place.v)
+
+# the routed netlist too, since the chains are cut and made again after the tree
+equivalence-routed: $(RESULTS)/6_route.odb
+	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/6_route.v \
+	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_routed
+
+equivalence-netlist:
+	test -n "$(EQUIV_NETLIST)"
+	$(call equivalence,$(EQUIV_NETLIST))
 
 # constraints and taps before routing, by the sign-off tool
 early: $(RESULTS)/3_place.odb
@@ -320,7 +330,7 @@ drc-seeds: $(RESULTS)/6_route.gds
 
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
 CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
-    scan-sim-routed reset-sim-routed drc-seeds
+    equivalence-routed scan-sim-routed reset-sim-routed drc-seeds
 RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest
 
 define whole_signoff

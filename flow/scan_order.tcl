@@ -25,6 +25,8 @@ proc chain_source {iterm} {
 }
 
 # the pin on the last flop's QN net that leads to scan_out, a buffer input or the port
+# Repair can share an inverter of that path with functional loads, so the walk stops below
+# any net that feeds more than the path, and only the part that serves scan_out alone moves.
 proc chain_tail {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -39,6 +41,11 @@ proc chain_tail {port} {
         set master [[$driver getMaster] getName]
         if {[string match SDFH* $master]} { return $tail }
         if {![string match BUF* $master] && ![string match INV* $master]} { error "scan order: $port is driven by $master" }
+        set sinks [llength [$net getBTerms]]
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} { incr sinks }
+        }
+        if {$sinks > 1} { return $tail }
         set tail [$driver findITerm A]
         set net [$tail getNet]
     }
