@@ -24,7 +24,8 @@ proc chain_source {iterm} {
     return ""
 }
 
-# the pin on the last flop's QN net that leads to scan_out, a buffer input or the port
+# the pin on the last flop's QN net that leads to scan_out, a buffer input or the port,
+# and whether the inverters left behind it invert
 # Repair can share an inverter of that path with functional loads, so the walk stops below
 # any net that feeds more than the path, and only the part that serves scan_out alone moves.
 proc chain_tail {port} {
@@ -39,16 +40,31 @@ proc chain_tail {port} {
         }
         if {$driver eq ""} { error "scan order: $port has no driver" }
         set master [[$driver getMaster] getName]
-        if {[string match SDFH* $master]} { return $tail }
+        if {[string match SDFH* $master]} { return [list $tail 0] }
         if {![string match BUF* $master] && ![string match INV* $master]} { error "scan order: $port is driven by $master" }
         set sinks [llength [$net getBTerms]]
         foreach pin [$net getITerms] {
             if {[$pin isInputSignal]} { incr sinks }
         }
-        if {$sinks > 1} { return $tail }
+        if {$sinks > 1} { return [list $tail [left_inversion $driver]] }
         set tail [$driver findITerm A]
         set net [$tail getNet]
     }
+}
+
+# inverters from a flop's QN to the output of a buffer or inverter
+proc left_inversion {inst} {
+    set odd 0
+    while {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match INV* [[$inst getMaster] getName]]} { set odd [expr {!$odd}] }
+        set driver ""
+        foreach pin [[[$inst findITerm A] getNet] getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} { error "scan order: no flop behind [$inst getName]" }
+        set inst $driver
+    }
+    return $odd
 }
 
 proc clock_source {iterm} {
@@ -185,7 +201,7 @@ dict for {chain members} $placed_order {
         lappend cut_nets [$pin getNet]
         $pin disconnect
     }
-    set tail [dict get $tails $chain]
+    set tail [lindex [dict get $tails $chain] 0]
     lappend cut_nets [$tail getNet]
     $tail disconnect
 }
@@ -194,6 +210,7 @@ foreach net [lsort -unique $cut_nets] {
     if {$net ni $kept} { drop_dangling $net }
 }
 
+set tail_inverter INVx2_ASAP7_75t_R
 set report {}
 set cross_links 0
 dict for {chain members} $chains {
@@ -216,7 +233,18 @@ dict for {chain members} $chains {
         if {$previous_clock ne "" && $clock ne $previous_clock} { incr cross_links }
         set previous_clock $clock
     }
-    [dict get $tails $chain] connect $previous
+    # an inverter in place of one left behind on a shared net keeps the chain's inversion
+    lassign [dict get $tails $chain] tail odd
+    if {$odd} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $tail_inverter] scan_tail_inverter_$chain]
+        set net [odb::dbNet_create $block scan_tail_$chain]
+        [$inverter findITerm A] connect $previous
+        [$inverter findITerm Y] connect $net
+        $inverter setLocation {*}[[lindex $members end] getLocation]
+        $inverter setPlacementStatus PLACED
+        set previous $net
+    }
+    $tail connect $previous
     lappend report [list $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 puts "scan order: [dict size $first_stages] synchronizer first stages, $cross_links links between clock nets"
