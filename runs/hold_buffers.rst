@@ -240,6 +240,27 @@ SS. The hold slack at FF, 8.3 ps, is below the flow's 10 ps margin, since the ho
 repairs no longer pad ends that meet the margin, and the flow's own extraction read
 10.6 ps. The own checks passed on steps 2, 3 and ``hold_buffers``.
 
+Function after the new chain order
+==================================
+
+The first whole sign-off of this flow failed. Its equiv check found 301 registers whose
+next state differed from the synthesized netlist (``u_engine.u_control.running`` and
+others behind the syndrome bank's row flags), and every gate-level run of the testbench
+failed. ``make equivalence`` had passed, since it proves the placed netlist, which the
+new chain order comes after. The netlist written just after ``flow/scan_order.tcl``
+already differed, and the one written just before it did not. The walk from each
+``scan_out`` port back to the last flop had moved inverters that repair had shared
+between the chain's tail and functional loads (``rebuffer8627``, ``rebuffer7188`` and
+others), so their functional loads followed the new last flop. The walk now stops below
+any net with other loads, and ``make equivalence-routed`` proves the routed netlist as
+well, in ``make signoff``.
+
+The routed shift simulation then failed chains 8 and 10 (``odd inversion for 582
+stages``), because the inverter left behind on a shared net no longer stood in the
+chain. The walk now reports the inversion it leaves behind, and the stitch adds an
+inverter (``scan_tail_inverter_8`` and ``_10``) where it is odd. The routed netlist is
+proved equal to the RTL, and all 16 chains shift.
+
 Unchecked
 =========
 

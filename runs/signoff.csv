@@ -1,16 +1,16 @@
 name,figure,value
 ldpc_decoder,bench_cycles,656
 ldpc_decoder,bench_throughput_mbps,24582
-ldpc_decoder,cell_area_um2,9458.77
+ldpc_decoder,cell_area_um2,9160.29
 ldpc_decoder,core_area_um2,44910
 ldpc_decoder,die_area_um2,44910
 ldpc_decoder,excepted_endpoints,864
 ldpc_decoder,exceptions,10
-ldpc_decoder,hold_slack_ns,0.009095
+ldpc_decoder,hold_slack_ns,0.002093
 ldpc_decoder,max_delays_ns,0.889
 ldpc_decoder,period_ns,0.889
-ldpc_decoder,power_mw,73.635
-ldpc_decoder,setup_slack_ns,0.052706
+ldpc_decoder,power_mw,73.0481
+ldpc_decoder,setup_slack_ns,0.043275
 ldpc_decoder,synth_cells,54842
 ldpc_decoder,timed_endpoints,41568
-ldpc_decoder,wire_length_um,972736
+ldpc_decoder,wire_length_um,881259
