@@ -14,3 +14,18 @@ ldpc_decoder,setup_slack_ns,0.043275
 ldpc_decoder,synth_cells,54842
 ldpc_decoder,timed_endpoints,41568
 ldpc_decoder,wire_length_um,881259
+ldpc_decoder_recovered,bench_cycles,656
+ldpc_decoder_recovered,bench_throughput_mbps,24582
+ldpc_decoder_recovered,cell_area_um2,9160.29
+ldpc_decoder_recovered,core_area_um2,44910
+ldpc_decoder_recovered,die_area_um2,44910
+ldpc_decoder_recovered,excepted_endpoints,864
+ldpc_decoder_recovered,exceptions,10
+ldpc_decoder_recovered,hold_slack_ns,0.002093
+ldpc_decoder_recovered,max_delays_ns,0.889
+ldpc_decoder_recovered,period_ns,0.889
+ldpc_decoder_recovered,power_mw,72.7149
+ldpc_decoder_recovered,setup_slack_ns,0.013647
+ldpc_decoder_recovered,synth_cells,54842
+ldpc_decoder_recovered,timed_endpoints,41568
+ldpc_decoder_recovered,wire_length_um,881259
