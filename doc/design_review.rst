@@ -101,7 +101,9 @@ DR-14 to DR-16 came from a second reading of the plan and the requirements.
      - The S stage reads the bank register and corrects for the column two
        back with four more rotators and a two-column same-row flag.
      - placed timing at SS into the S and F registers; global-route overflow
-       in the datapath region
+       in the datapath region. The placed misses of the closed flow are on
+       broadcast drivers into the P stage and the SRAM write ports, not on
+       the S and F registers (run record "Placed slack")
    * - DR-10
      - About 2,100 SRAM inputs need 58 ps of hold at FF, 5,000 to 11,000
        buffers that the cell budget left out, in channels that also carry
@@ -110,7 +112,9 @@ DR-14 to DR-16 came from a second reading of the plan and the requirements.
      - Plan 55,000 to 62,000 cells, set the channel width at the trial
        placement, and hang the SRAM clock pins on the register tree.
      - first full pass: hold buffer count, worst SRAM hold, overflow at the
-       channel mouths
+       channel mouths. The closed block holds 239 hold buffers, 18 of them at
+       SRAM inputs, against 3,522 at RTL freeze (run record "Hold buffers and
+       clock slew")
    * - DR-11
      - A TREADY that depends on the presented TUSER is a port-to-port path
        of 889 - 450 - 450 - 25 = -36 ps.
@@ -123,7 +127,8 @@ DR-14 to DR-16 came from a second reading of the plan and the requirements.
      - low
      - The side is the die height divided by three, rounded up to the grid,
        and M7 straps stop at its edge.
-     - floorplan check (no cell, pin or M1 to M7 shape in the square)
+     - floorplan check (no cell, pin or M1 to M7 shape in the square, and
+       the die held to the outline frozen at RTL freeze)
    * - DR-13
      - One syndrome bank costs a gap for the first weight count and a drain
        for the last zero test, which 640 cycles do not hold.

@@ -7,14 +7,10 @@ Integration
 889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
 corner. Its ports and their behaviour are given in the Interface specification.
 
-The views are built by ``make handoff`` into ``build/handoff/`` from the layout database
-that ``HANDOFF_STAGE`` names in the Makefile. The figures below come from run
-``handoff_views`` (``runs/handoff_views.rst``) on the layout of run ``rtl_freeze``
-(``build/results/6_route``), which passed the whole sign-off, unless another run is
-named. Leakage recovery will
-replace that layout by ``7_recover``. The views, the clock figures and the port delays
-of the SDC must then be built and measured again, and this manual's tables updated
-from the new run.
+The views are built by ``make handoff`` into ``build/handoff/`` from the leakage-recovered
+layout (``build/results/7_recover``), which ``HANDOFF_STAGE`` names in the Makefile. The
+clock figures below were measured on that layout in run ``closure`` (run record
+"Closure"), and the other figures come from the runs that they name.
 
 Views
 =====
@@ -171,61 +167,61 @@ insertion delay that a chip's clock tree reads from the Liberty.
    * - SS
      - core_clk
      - 8,738
-     - 202.2 to 223.9, mean 212.2
-     - 237.1 to 262.4, mean 249.2
-     - 230.7
-     - 186.8 to 218.6
-     - 172.2, 249.9
+     - 196.3 to 223.8, mean 211.0
+     - 227.8 to 262.4, mean 247.5
+     - 229.3
+     - 191.4 to 218.6
+     - 176.7, 249.9
    * - SS
      - apb_clk
      - 462
-     - 141.4 to 147.2, mean 144.4
-     - 164.2 to 172.5, mean 169.2
+     - 141.7 to 146.8, mean 144.3
+     - 164.3 to 172.3, mean 169.2
      - 156.8
      -
-     - 148.8, 164.3
+     - 149.1, 164.1
    * - TT
      - core_clk
      - 8,738
-     - 158.8 to 175.9, mean 166.3
-     - 184.5 to 203.8, mean 193.9
-     - 180.1
-     - 148.7 to 174.1
-     - 137.3, 194.1
+     - 154.8 to 175.9, mean 165.8
+     - 178.8 to 203.9, mean 193.1
+     - 179.5
+     - 152.7 to 174.2
+     - 141.2, 194.2
    * - TT
      - apb_clk
      - 462
-     - 108.8 to 117.9, mean 112.7
-     - 128.0 to 135.3, mean 131.2
-     - 122.0
+     - 109.0 to 117.6, mean 112.7
+     - 128.2 to 135.0, mean 131.2
+     - 121.9
      -
-     - 114.6, 128.9
+     - 114.8, 128.5
    * - FF
      - core_clk
      - 8,738
-     - 136.2 to 152.8, mean 142.6
-     - 157.5 to 176.3, mean 165.5
-     - 154.1
-     - 128.9 to 151.2
-     - 119.3, 167.9
+     - 133.2 to 152.7, mean 142.5
+     - 153.7 to 176.3, mean 165.3
+     - 153.9
+     - 132.8 to 151.3
+     - 122.9, 167.9
    * - FF
      - apb_clk
      - 462
-     - 91.8 to 103.2, mean 96.4
-     - 107.2 to 118.2, mean 111.7
-     - 104.1
+     - 92.0 to 102.9, mean 96.4
+     - 107.3 to 117.9, mean 111.7
+     - 104.0
      -
-     - 96.7, 112.6
+     - 96.8, 112.3
 
-Sign-off gave a mean core_clk latency of 243.0 ps at SS on the same layout (run
-``rtl_freeze``). That figure
-includes the board driver on the clock pin, which the views leave to the chip's own
-tree. The registers' late arrivals spread over 25.3 ps at SS, within the block's limit
-of a tenth of the period.
+Sign-off gave a mean core_clk latency of 242.0 ps at SS on the same layout (run
+``closure``). That figure includes the board driver on the clock pin, which the views
+leave to the chip's own tree. The registers' late arrivals spread over 34.6 ps at SS,
+within the block's limit of a tenth of the period.
 
-The views give core_clk a ``minimum_period`` of 846.8 ps at SS, 606.6 ps at TT and
-490.6 ps at FF, from the block's register paths, the SRAM paths among them. The SS
-figure rests on the SRAM's typical view and is an estimate.
+The views give core_clk a ``minimum_period`` of 879.1 ps at SS, 632.5 ps at TT and
+502.0 ps at FF, from the block's register paths, the SRAM paths among them. The leakage
+recovery spent the setup margin down to the 10 ps that it keeps back, so the SS figure
+lies close to the 889 ps period. It rests on the SRAM's typical view and is an estimate.
 
 Port budgets
 ============
@@ -422,10 +418,9 @@ grid joins the block only on the M9 straps. It can do so with straps on the Pad 
 that cross them and drop V9 vias onto them, or with its own M9 straps laid on the
 block's, which then have to share their x positions. The block's M8 mesh is its own.
 
-Sign-off read a static drop of 0.99 % (6.9 mV) on the block (run ``rtl_freeze``), fed at
+Sign-off read a static drop of 0.89 % (6.3 mV) on the recovered block (run ``closure``), fed at
 the M9 pins, against the block's limit of 2 %. It was taken at the workload's power at TT,
-73.6 mW with 44.6 mW of it in the SRAMs, and 2 mW more for each SRAM as the limits file
-sets. The SRAM power rests on its typical view and is an estimate. The chip's drop up to the M9 pins comes on top of the block's share.
+72.7 mW with 44.6 mW of it in the SRAMs, and 2 mW more for each SRAM as the limits file sets. The SRAM power rests on its typical view and is an estimate. The chip's drop up to the M9 pins comes on top of the block's share.
 
 eFuse keep-out
 ==============
@@ -479,7 +474,8 @@ The samples are 29 ports: six of the ingest interface, six of the egress, four o
 soft-read request, seven of APB and six scan ports of both clocks. Both sides are timed
 with the corner's hand-off SDC and the block's derates, and the Liberty side through a
 wrapper that holds the block's cell alone, so the slacks differ only where the arcs do.
-The largest gap was 0.54 ps (SS), from the output tables' interpolation in the load.
+On the recovered layout in run ``closure`` the largest gap was 0.62 ps at SS, 0.69 ps at
+TT and 0.35 ps at FF, from the output tables' interpolation in the load.
 The tolerance of 2 ps is well below what the faults that the check is for would show:
 in run ``handoff_views`` a lost derate moved the outputs by 9 to 28 ps and another
 corner's libraries by up to 273 ps.

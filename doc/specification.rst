@@ -566,8 +566,8 @@ These cells keep their flavour:
      - Reason
    * - Every cell that drives a clock network: tree buffers, clock gates, the
        SRAM clock buffers and their repeaters
-     - The tree was balanced with them, and its pin slew has little margin
-       (59.5 ps against 60 ps at SS on the closed layout).
+     - The tree was balanced with them, and its pin slew has a margin of
+       about 10 ps (49.5 ps against 60 ps at SS on the closed layout).
    * - The reset synchronizer cells
      - They are marked untouchable in layout and are already RVT.
    * - The buffer and inverter trees of ``scan_en`` and ``test_mode``
@@ -599,10 +599,11 @@ than that on the closed layout may not lose any.
      - 10
 
 The margin also covers the change from the flow's extraction to sign-off's.
-On the closed layout the flow read 42.2 ps of setup slack (func, SS) and
-10.1 ps of hold slack (FF), where sign-off read 52.7 ps and 9.1 ps. Setup is
-therefore 10.5 ps pessimistic in the flow and hold 1.0 ps optimistic, which
-the 10 ps of hold margin takes up.
+On the closed layout the flow read 31.6 ps of setup slack (func, SS) and
+10.2 ps of hold slack (FF), where sign-off read 43.3 ps and 2.1 ps. Setup is
+therefore 11.7 ps pessimistic in the flow and hold 8.1 ps optimistic. The
+10 ps of hold margin takes up the latter, and the endpoints that hold the
+worst hold slack are among those that may not lose any.
 
 Order of swaps
 --------------

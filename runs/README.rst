@@ -82,6 +82,31 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 0 (router), sign-off DRC not run
      - 9,079 of cells without fill and taps (own count from the DEF)
 
+   * - ``closed_record`` (flow of commit ``ad54ecc``)
+     - routed, filled, GDS, whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - 43.3 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 2.1 (sign-off, FF)
+     - 10 (after repair)
+     - 0 (router), sign-off DRC passed
+     - 9,160 of cells without fill and taps (sign-off)
+   * - ``closure`` (clean checkout of commit ``ad54ecc``), closed layout
+     - ``make signoff``: whole sign-off ``SIGNOFF PASS``, record compared, own checks
+     - 43.3 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 2.1 (sign-off, FF)
+     - 10 (after repair)
+     - 0 (router), sign-off DRC passed on six draws
+     - 9,160 (sign-off)
+   * - ``closure``, recovered layout
+     - leakage recovery, whole sign-off failed only its record check (no recorded row), own checks and hand-off views passed; ``recovered_record`` on the same build then ``SIGNOFF PASS``
+     - 13.6 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 2.1 (sign-off, FF)
+     - no rerouting
+     - 0, clean, clean
+     - 9,160 (sign-off)
+
 Records
 =======
 
@@ -104,8 +129,14 @@ Records
   popcount bits that the sign-off's rtl check leaves to random cycles.
 * ``hold_buffers.rst``: the hold paths before each repair by class, the chains in clock
   tree order, the port register clocks, the repairs kept to ends under the margin and the
-  stronger clock drivers that took the worst clock pin from 59.5 to 47.4 ps at SS.
-* ``signoff.csv``: the main figures of that run, written by ``signoff run --record``.
+  stronger clock drivers that took the worst clock pin from 59.5 to under 50 ps at SS, and
+  the chain-order fault that the first whole sign-off found.
+* ``placed_slack.rst``: the placed misses by class, why the placed figure is pessimistic,
+  and the trials at placement.
+* ``closure.rst``: the clean ``make signoff`` of both layouts, the DRC windows of six
+  draws, and the outcome of each open class.
+* ``signoff.csv``: the main figures of run ``closed_record``, written by ``signoff run
+  --record``.
 * ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
   nominal delay arcs of the Liberty view, and the check on bad views.
 * ``leakage_recovery.rst``: the threshold swaps on the closed layout of ``rtl_freeze``, the

@@ -261,6 +261,13 @@ chain. The walk now reports the inversion it leaves behind, and the stitch adds 
 inverter (``scan_tail_inverter_8`` and ``_10``) where it is odd. The routed netlist is
 proved equal to the RTL, and all 16 chains shift.
 
+With both fixes the layout changed a little from ``hold_buffers``. Run ``closed_record``
+(whole sign-off, ``SIGNOFF PASS``) and run ``closure`` read 239 hold buffers (60 scan
+shift, 138 ports, 18 SRAM inputs, 23 functional), a worst clock-network pin of 49.5 ps at
+SS, setup slack of 43.3 ps at func SS and hold slack of 2.1 ps at FF in sign-off, against
+7.7 ps of hold on the flow's own extraction, and 10 tracks of final global-route
+overflow.
+
 Unchecked
 =========
 

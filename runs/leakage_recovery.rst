@@ -10,8 +10,63 @@ section on leakage recovery. The stage took 1.3 to 1.5 minutes on 4 threads and 
 1.3 minutes. Three runs of the stage, the last after edits to its checks, wrote the same
 DEF and netlist byte for byte.
 
+Release layout
+==============
+
+In run ``closure`` the stage ran on the closed layout of that run (60,479 standard cells,
+already 75.3 % RVT and 3.8 % SLVT, since the repairs after the tree now change only the
+cells of failing paths). Eight rounds kept 6,016 swaps: 4,471 from LVT to RVT, 957 from
+SLVT to RVT and 588 from SLVT to LVT. It held the 577 cells that drive a clock network,
+the 642 cells of the ``scan_en`` and ``test_mode`` trees and the 12 reset synchronizer
+cells. Sign-off's frozen check of the recovered configuration passed its 25 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed
+     - Recovered
+   * - SLVT / LVT / RVT cells (own checks)
+     - 2,306 / 12,615 / 45,558 (3.8 / 20.9 / 75.3 %)
+     - 761 / 8,732 / 50,986 (1.3 / 14.4 / 84.3 %)
+   * - Leakage at TT, whole block (mW, own report)
+     - 1.1072 (1.9 % of 58.47 mW)
+     - 1.0851 (1.9 % of 58.11 mW)
+   * - Leakage at TT, standard cells (mW, own report)
+     - 0.0760
+     - 0.0539 (-29 %)
+   * - Leakage and power at TT (mW, sign-off)
+     - 1.108 of 73.05 (1.52 %)
+     - 1.085 of 72.71 (1.49 %)
+   * - Setup slack, func SS / FF (ps, sign-off)
+     - 43.3 / 246.6
+     - 13.6 / 229.5
+   * - Setup slack, shift SS / FF (ps, sign-off)
+     - 643.5 / 770.6
+     - 643.5 / 770.6
+   * - Hold slack, SS / TT / FF (ps, sign-off)
+     - 25.7 / 13.6 / 2.1
+     - 27.5 / 13.6 / 2.1
+   * - Setup slack, func SS / FF (ps, own extraction)
+     - 31.6 / 212.1
+     - 10.0 / 195.3
+   * - Hold slack, SS / FF (ps, own extraction)
+     - 26.0 / 10.2
+     - 28.0 / 10.1
+
+The own figures come from ``recover.rpt``, ``vt_share.rpt``, ``vt_mix_recovered.rpt``
+and ``leakage.rpt`` of run ``closure``, the sign-off figures from its two whole
+sign-offs. The own leakage report counts no extra power for the SRAMs, sign-off's counts
+2 mW each. The SRAMs' view holds 1.031 mW of leakage that no swap can change, so the
+block's leakage falls by only 2 %.
+
+First trial on the freeze layout
+================================
+
+The sections below record the stage's first runs, on the layout of ``rtl_freeze``.
+
 Rounds
-======
+------
 
 Nine rounds made 18,491 swaps, of which 6,197 were taken back, nearly all in the three
 rounds that reached the slack of the critical paths (``recover.rpt``, own extraction)::
@@ -36,7 +91,7 @@ it, so that round took back the lower half of its swaps once and then cleared th
 path by path.
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +156,7 @@ in the flavour of 10,723 masters. The GDS holds the same 828,671 routed vias as 
 one. No rerouting was needed.
 
 Sign-off
-========
+--------
 
 ``signoff run signoff/ldpc_decoder_recovered.toml --only frozen,timing --out
 build/so_recovered -j 4``::
@@ -163,7 +218,8 @@ The first three are ``make recover-checks-selftest``; the last was run by hand.
 Not checked
 ===========
 
-The recovered layout has not had a whole sign-off run, nor DRC, LVS, gate-level
-simulation or equivalence. The own clock, hold-buffer and floorplan checks of the routed
-block were not run on it, since its tree, cells and wires are those of the closed layout. Glitch power is not counted, and
-the SRAM leakage rests on a typical-only view.
+The recovered layout of run ``closure`` had a whole sign-off, and its own checks are the
+Vt mix, the leakage report and the hand-off view check. The own clock, hold-buffer and
+floorplan checks were run on the closed layout only, since the recovery keeps its tree,
+cells, places and wires (sign-off's frozen check). Glitch power is not counted, and the
+SRAM leakage rests on a typical-only view.
