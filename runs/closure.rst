@@ -30,6 +30,13 @@ rebuilt, levels, faults, record`` with the same figures, and its rows were commi
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``make signoff`` was then run again on the same clean build at commit ``6820028`` (run
+``closure_rerun``). The stages were up to date by content, so it ran both whole
+sign-offs and every own check, and exited 0 after 3,312 s::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The record check of the closed layout compared 17 figures with ``runs/signoff.csv``,
 written by run ``closed_record`` (``signoff run signoff/ldpc_decoder.toml --record``) on
 the same commit's flow, and passed. The flow repeats exactly with its pinned thread
