@@ -31,7 +31,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
+    check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
@@ -331,7 +331,7 @@ drc-seeds: $(RESULTS)/6_route.gds
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
 CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
     equivalence-routed scan-sim-routed reset-sim-routed drc-seeds
-RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest
+RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest check-handoff-sdc-selftest
 
 define whole_signoff
 signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOGS)/$(2).log; tail -1 $(LOGS)/$(2).log; \
@@ -360,10 +360,11 @@ HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_THREADS ?= 4
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/$(DESIGN)_$(corner),.lib .spef .sdc))
-HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl constraints/integration.sdc constraints/derates.sdc
+    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/$(DESIGN)_$(corner),.lib .spef .sdc) \
+        $(addprefix $(HANDOFF)/$(DESIGN)_shift_$(corner),.lib .sdc))
+HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl constraints/derates.sdc flow/handoff.tcl
 
-handoff: $(HANDOFF_VIEWS) check-handoff
+handoff: $(HANDOFF_VIEWS) check-handoff check-handoff-sdc
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
 	mkdir -p $(HANDOFF)
@@ -373,11 +374,18 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF_DB) flow/abstract.t
 	mkdir -p $(HANDOFF) $(LOGS)
 	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
 
-# one session for each corner, with that corner's libraries alone
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) flow/handoff.tcl
-	mkdir -p $(HANDOFF) $(LOGS)
-	env HANDOFF_CORNER=$$(echo $* | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
-	    HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout,flow/handoff.tcl,$(LOGS)/12_handoff_$*.log)
+# one session for each corner and mode, with that corner's libraries alone; the shift
+# session reads the parasitics that the func session of its corner wrote
+define handoff_session
+mkdir -p $(HANDOFF) $(LOGS)
+env HANDOFF_MODE=$(1) HANDOFF_CORNER=$$(echo $(2) | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
+    HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout,flow/handoff.tcl,$(LOGS)/12_handoff_$(1)_$(2).log)
+endef
+$(HANDOFF)/$(DESIGN)_shift_%.lib $(HANDOFF)/$(DESIGN)_shift_%.sdc &: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_INPUTS) \
+        constraints/integration_shift.sdc
+	$(call handoff_session,shift,$*)
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) constraints/integration.sdc
+	$(call handoff_session,func,$*)
 
 # views against the routed block: LEF pins against the DEF, and the Liberty's port
 # arcs against flat timing at the same corner
@@ -386,34 +394,82 @@ HANDOFF_TOLERANCE_PS = 2
 HANDOFF_LIB_DIR ?= $(HANDOFF)
 HANDOFF_LEF ?= $(HANDOFF)/$(DESIGN).lef
 
+# $(1) flat or model, $(2) the corner, $(3) the mode
 define check_timing_view
-env CHECK_VIEW=$(1) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) CHECK_SDC=$(HANDOFF)/$(DESIGN)_$(2).sdc \
-    CHECK_LIB=$(HANDOFF_LIB_DIR)/$(DESIGN)_$(2).lib CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v CHECK_THREADS=$(HANDOFF_THREADS) \
-    CHECK_TABLE=$(HANDOFF_CHECK)/$(1)_$(2).txt $(call layout,flow/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(2).log)
+env CHECK_VIEW=$(1) CHECK_MODE=$(3) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) \
+    CHECK_SDC=$(HANDOFF)/$(DESIGN)_$(mode_$(3))$(2).sdc CHECK_LIB=$(HANDOFF_LIB_DIR)/$(DESIGN)_$(mode_$(3))$(2).lib \
+    CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v CHECK_THREADS=$(HANDOFF_THREADS) CHECK_TABLE=$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).txt \
+    $(call layout,flow/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).log)
 endef
+mode_func =
+mode_shift = shift_
 
 check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(DESIGN).v --top $(DESIGN) --out $(HANDOFF_CHECK)/wrapper.v
-	$(foreach corner,$(HANDOFF_CORNERS),$(call check_timing_view,flat,$(corner)) && $(call check_timing_view,model,$(corner)) && ) true
+	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call check_timing_view,flat,$(corner),$(mode)) && \
+	    $(call check_timing_view,model,$(corner),$(mode)) && )) true
 	python3 flow/check_handoff.py compare --lef $(HANDOFF_LEF) --def $(RESULTS)/$(HANDOFF_STAGE).def --top $(DESIGN) \
-	    --tables $(HANDOFF_CHECK) --corners $(HANDOFF_CORNERS) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    --tables $(HANDOFF_CHECK) --corners $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS)) \
+	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	    > $(HANDOFF_CHECK)/check.rpt; status=$$?; cat $(HANDOFF_CHECK)/check.rpt; exit $$status
 
-# the hand-off check must fail on a pin moved by one track and on the slow view passed
-# off as the fast one
+# the views' SDCs against the sign-off constraints of the functional mode: the commands other
+# than the budgets, and each port bit's budget once the measured mean clock arrival is taken off
+# and the same for the shift mode, where the reset pins have budgets
+HANDOFF_SDC_ARGS = --apart derates.sdc --added "set_propagated_clock [all_clocks]" --netlist $(HANDOFF)/$(DESIGN).v \
+    --top $(DESIGN) --corners $(HANDOFF_CORNERS) --tolerance-ps 0.1 --views $(HANDOFF_SDC_DIR)
+HANDOFF_SDC_FUNC = --signoff-sdc constraints/func.sdc --unbudgeted core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode
+HANDOFF_SDC_SHIFT = --signoff-sdc constraints/shift.sdc --unbudgeted core_clk apb_clk scan_en test_mode --view-prefix shift_
+HANDOFF_INTEGRATION_SDC ?= constraints/integration.sdc
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+HANDOFF_SDC_CHECK ?= $(BUILD)/handoff_sdc_check
+check-handoff-sdc: $(HANDOFF_VIEWS) flow/check_handoff.py $(wildcard constraints/*.sdc)
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	python3 flow/check_handoff.py sdc $(HANDOFF_SDC_ARGS) $(HANDOFF_SDC_FUNC) --integration $(HANDOFF_INTEGRATION_SDC) \
+	    > $(HANDOFF_SDC_CHECK)/func.rpt; status=$$?; cat $(HANDOFF_SDC_CHECK)/func.rpt; \
+	python3 flow/check_handoff.py sdc $(HANDOFF_SDC_ARGS) $(HANDOFF_SDC_SHIFT) --integration constraints/integration_shift.sdc \
+	    > $(HANDOFF_SDC_CHECK)/shift.rpt || status=1; cat $(HANDOFF_SDC_CHECK)/shift.rpt; exit $$status
+
+# it must fail on a changed uncertainty in the integration SDC, on an egress budget 10 ps
+# off in the slow view, and on a reset budget left out of the slow shift view
+HANDOFF_SDC_SELFTEST = $(BUILD)/selftest/handoff_sdc
+check-handoff-sdc-selftest: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_SDC_SELFTEST) && mkdir -p $(HANDOFF_SDC_SELFTEST)/views
+	cp $(HANDOFF)/$(DESIGN)_*.sdc $(HANDOFF)/clocks_*.rpt $(HANDOFF_SDC_SELFTEST)/views
+	grep -v '^set_input_delay -clock apb_clk -min .* \[get_ports {apb_rst_n}\]' $(HANDOFF)/$(DESIGN)_shift_ss.sdc \
+	    > $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_shift_ss.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_shift_ss.sdc
+	sed 's/^set_clock_uncertainty -setup 25 /set_clock_uncertainty -setup 20 /' constraints/integration.sdc \
+	    > $(HANDOFF_SDC_SELFTEST)/integration.sdc
+	! cmp -s constraints/integration.sdc $(HANDOFF_SDC_SELFTEST)/integration.sdc
+	awk '$$1 == "set_output_delay" && $$4 == "-max" && /egr_axis_tdata/ { $$5 = sprintf("%.1f", $$5 + 10) } { print }' \
+	    $(HANDOFF)/$(DESIGN)_ss.sdc > $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_ss.sdc
+	! cmp -s $(HANDOFF)/$(DESIGN)_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_ss.sdc
+	! $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_INTEGRATION_SDC=$(HANDOFF_SDC_SELFTEST)/integration.sdc \
+	    HANDOFF_SDC_DIR=$(HANDOFF_SDC_SELFTEST)/views HANDOFF_SDC_CHECK=$(HANDOFF_SDC_SELFTEST)/check > $(HANDOFF_SDC_SELFTEST)/check.log 2>&1
+	grep "MISS  sdc: 'set_clock_uncertainty -setup 20 \[all_clocks\]' stands 1 times" $(HANDOFF_SDC_SELFTEST)/check.log
+	grep "MISS  sdc ss: egr_axis_tdata\[0\] output -max budget 410.0 ps" $(HANDOFF_SDC_SELFTEST)/check.log
+	grep "MISS  sdc shift_ss: apb_rst_n input -min budget None in the view" $(HANDOFF_SDC_SELFTEST)/check.log
+	grep "check_handoff sdc:" $(HANDOFF_SDC_SELFTEST)/check.log
+
+# the hand-off check must fail on a pin moved by one track, on the slow view passed off as
+# the fast one, and on the fast func view passed off as the fast shift one
 HANDOFF_SELFTEST = $(BUILD)/selftest/handoff
 check-handoff-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/views
 	awk '/PIN apb_clk/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); \
 	    $$4 = sprintf("%.3f", $$4 + 0.048); moved = 0 } { print }' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
 	! cmp -s $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
-	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib $(HANDOFF_SELFTEST)/views
+	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib $(HANDOFF)/$(DESIGN)_shift_ss.lib \
+	    $(HANDOFF)/$(DESIGN)_shift_tt.lib $(HANDOFF_SELFTEST)/views
 	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_SELFTEST)/views/$(DESIGN)_ff.lib
+	cp $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF_SELFTEST)/views/$(DESIGN)_shift_ff.lib
 	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_SELFTEST)/views/$(DESIGN).lef \
 	    HANDOFF_LIB_DIR=$(HANDOFF_SELFTEST)/views HANDOFF_CHECK=$(HANDOFF_SELFTEST)/check > $(HANDOFF_SELFTEST)/check.log 2>&1
 	grep "MISS  lef: pin apb_clk shapes differ" $(HANDOFF_SELFTEST)/check.log
 	grep -m 1 "MISS  timing ff: .* early clock-to-output" $(HANDOFF_SELFTEST)/check.log
+	grep -m 1 "MISS  timing shift_ff: " $(HANDOFF_SELFTEST)/check.log
 	grep "check_handoff:" $(HANDOFF_SELFTEST)/check.log
 
 clean:

@@ -32,15 +32,21 @@ Views
      - netlist of the layout, without supply connections
      - ``write_verilog`` (``flow/abstract.tcl``)
    * - ``ldpc_decoder_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing model of the block as one cell, ``ldpc_decoder``, in ps and fF
+     - timing model of the block as one cell, ``ldpc_decoder``, in ps and fF, functional mode
+     - ``write_timing_model`` (``flow/handoff.tcl``)
+   * - ``ldpc_decoder_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the same cell in shift mode, for the chip's scan timing
      - ``write_timing_model`` (``flow/handoff.tcl``)
    * - ``ldpc_decoder_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of every net of the layout
      - ``extract_parasitics``, ``write_spef`` (``flow/handoff.tcl``)
    * - ``ldpc_decoder_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
-     - the block's clocks, exceptions and port budgets in plain numbers
+     - the block's clocks, exceptions and port budgets in plain numbers, functional mode
      - ``flow/handoff.tcl`` from ``constraints/integration.sdc``
-   * - ``clocks_ss.rpt``, ``_tt.rpt``, ``_ff.rpt``
+   * - ``ldpc_decoder_shift_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - the same for shift mode, with the reset pins' budgets
+     - ``flow/handoff.tcl`` from ``constraints/integration_shift.sdc``
+   * - ``clocks_ss.rpt``, ``_tt.rpt``, ``_ff.rpt`` (and ``clocks_shift_*.rpt``)
      - clock arrivals at the registers and SRAMs, from which the tables below are taken
      - ``flow/handoff.tcl``
 
@@ -62,8 +68,10 @@ The corners are those of the kit's libraries:
      - 0.77 V
      - 0 C
 
-Each corner's Liberty and SPEF are written in a session of their own, in which only that
-corner's cell libraries are loaded, so that no arc of another corner can enter the view.
+Each corner's Liberty and SPEF are written in a session of their own, a process that
+make starts for that corner and mode alone, in which only that corner's cell libraries
+are loaded, so that no arc of another corner can enter the view. The shift session of a
+corner reads the SPEF that the func session of that corner wrote.
 No driving cell is set on any port when the views are written, so that the chip's timing
 counts only its own drivers and clock tree. ASAP7 has one set of extraction rules, so the three SPEF files carry the same
 parasitics and differ only in the last digit of a few hundred values.
@@ -262,8 +270,22 @@ mean early arrival and must hold past the mean late arrival. The block's own
 constraints express this with a reference register near the mean. The hand-off SDC
 states it in numbers relative to an ideal edge at the clock pin, one file for each
 corner, so that it sources nothing. At SS the ingest inputs, for example, get
-``-max 699.2`` (450 + 249.2) and ``-min 212.2``, and the egress outputs ``-max 187.8``
-(400 - 212.2) and ``-min -249.2``.
+``-max 697.5`` (450 + 247.5) and ``-min 211.0``, and the egress outputs ``-max 189.0``
+(400 - 211.0) and ``-min -247.5`` (run ``closure``).
+
+The budgets are written twice: in the block's constraints (``constraints/interfaces.sdc``,
+and the reset budgets of ``constraints/shift.sdc``) and in the table of
+``flow/handoff.tcl`` that writes the hand-off SDCs. ``make check-handoff-sdc``, run by
+``make handoff``, reads both and exits 1 where they part: each port bit's budget in each
+written SDC, once the mean arrival that its comment gives is taken off, must equal the
+block's own within 0.1 ps; those means must equal the clock report's; every command of
+the block's constraints other than the budgets must stand in the integration SDC in plain
+form (the board driver left out, ``set_propagated_clock`` added, the derates read apart);
+and every data port must have a budget for both sides. On the views of this commit it
+compared 872 port budgets at each corner in func and 876 in shift and found no
+difference. ``make check-handoff-sdc-selftest`` changes the setup uncertainty in a copy of
+the integration SDC, moves the egress budget in a copy of the SS view by 10 ps and drops
+a reset budget from the SS shift view, and passes only if the check fails on all three.
 
 Timed flat on the layout at SS, the hand-off SDC leaves every sampled output 6.1 to
 7.6 ps less slack than the sign-off SDC (run ``handoff_views``). Sign-off's reference
@@ -285,9 +307,13 @@ the SRAM). The delay arcs, the clock-to-outputs among them, are nominal at their
 and take the chip's cell derate like those of any cell. With a derate other than 5 %
 the setup and hold arcs stay at the block's.
 
-The views model the functional mode (``scan_en`` and ``test_mode`` at 0). ``scan_en``,
-``test_mode`` and the unread inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no
-arc. No input reaches an output without a register. No port has an arc to the clock of
+The views ``ldpc_decoder_<corner>.lib`` model the functional mode (``scan_en`` and
+``test_mode`` at 0); ``scan_en``, ``test_mode`` and the unread inputs
+(``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no arc there. The views
+``ldpc_decoder_shift_<corner>.lib`` model the shift mode (both at 1, both clocks at
+10 ns), in which the scan ports are the paths that count and the reset pins are
+synchronous inputs with setup and hold arcs; each reset also reaches the outputs of its
+domain's reset registers through their asynchronous clear. No input reaches an output without a register. No port has an arc to the clock of
 the other domain. The model leaves out exceptions given with ``-to``, which are the
 clock crossings, all inside the block.
 
@@ -313,8 +339,8 @@ assertion and release, so any port changes only at an edge of its clock.
 
 Each reset pin feeds only the first flip-flop of its synchronizer, so its path is held to
 one core period (``set_max_delay 889 -ignore_clock_latency``) and has no hold check. The
-views carry a setup arc from each reset pin to its clock, which ``check-handoff`` does not
-compare. The behaviour of the ports during and after each reset is in the Interface
+functional views carry a setup arc from each reset pin to its clock, which
+``check-handoff`` does not compare; in the shift views the reset pins are compared. The behaviour of the ports during and after each reset is in the Interface
 specification.
 
 Scan
@@ -354,7 +380,8 @@ flip-flops give only QN, so every chain inverts.
 
 In shift mode ``test_mode`` bypasses each reset synchronizer, and the tester drives the
 reset pins as synchronous inputs of their own clock with a budget of 2.0 ns. Both modes
-are signed off. The views cover only func, where the scan ports keep the budgets above.
+are signed off, and each has its views: ``ldpc_decoder_<corner>`` for func and
+``ldpc_decoder_shift_<corner>`` for shift, where the scan ports keep the budgets above.
 
 Supply
 ======
@@ -440,8 +467,9 @@ Limits of the views
   SRAM.
 * The IR drop is static, fed at the M9 pins, with no package or bump model and no
   switching current.
-* The views model the functional mode only. The shift mode, the reset pins in it and
-  ``scan_en`` are not modelled.
+* The views model the two signed-off modes, func and shift. A capture cycle with
+  ``test_mode`` high and ``scan_en`` low is no signed-off mode and has no view, and no
+  view has an arc from ``scan_en`` or ``test_mode``, which are held constant in each.
 * The obstructions and the M9 pins reach 9 to 23 nm beyond the outline at the south and
   north edges, as the rails do in the layout.
 * The GDS has no SRAM layout: the SRAMs are empty cells, as in sign-off's LVS, where
@@ -465,13 +493,14 @@ block and exits 1 on any miss.
      - the DEF's die area and pins
      - exact, to the nanometre
    * - Liberty setup and hold of sample inputs, late and early clock-to-output of
-       sample outputs, at SS, TT and FF
+       sample outputs, at SS, TT and FF, in func and in shift
      - flat ``report_checks`` on the routed database, extracted afresh, with that
-       corner's libraries alone
+       corner's libraries alone, under the same mode's hand-off SDC
      - 2 ps
 
 The samples are 29 ports: six of the ingest interface, six of the egress, four of the
-soft-read request, seven of APB and six scan ports of both clocks. Both sides are timed
+soft-read request, seven of APB and six scan ports of both clocks, and in shift the two
+reset pins as well. Both sides are timed
 with the corner's hand-off SDC and the block's derates, and the Liberty side through a
 wrapper that holds the block's cell alone, so the slacks differ only where the arcs do.
 On the recovered layout in run ``closure`` the largest gap was 0.62 ps at SS, 0.69 ps at
@@ -480,9 +509,10 @@ The tolerance of 2 ps is well below what the faults that the check is for would 
 in run ``handoff_views`` a lost derate moved the outputs by 9 to 28 ps and another
 corner's libraries by up to 273 ps.
 
-Not compared: the obstructions, the GDS, the SPEF, the netlist, the budgets in the SDC,
-the reset pins, the ports outside the samples and the shift mode.
+Not compared: the obstructions, the GDS, the SPEF, the netlist, the reset pins in func
+and the ports outside the samples. The SDCs' budgets are compared by
+``make check-handoff-sdc`` (see Port budgets).
 
 ``make check-handoff-selftest`` runs the check on a LEF with ``apb_clk`` moved by one
-M5 track and on the SS Liberty passed off as the FF one. It passes only if the check
-fails on both.
+M5 track, on the SS Liberty passed off as the FF one, and on the FF func Liberty passed
+off as the FF shift one. It passes only if the check fails on all three.

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -190,13 +191,294 @@ def compare(args):
         print(line)
     print(f"check_handoff: {passed} passed, {len(misses)} missed")
     print("compared: the LEF's size, pin names, directions, layers and rectangles against the DEF's die and pins; "
-          "at each corner, the setup and hold of sample inputs and the late and early clock-to-output of sample "
+          "at each corner of both modes (shift_ before the corner for the shift mode), the setup and hold of sample inputs and the late and early clock-to-output of sample "
           "outputs of every interface, timed through the Liberty view and flat on the routed database with fresh "
           "extraction, under the same SDC and derates")
     print(f"tolerance: {args.tolerance_ps:g} ps, since the view's load tables interpolate to within a picosecond, "
           "while a lost derate or another corner's libraries move these arcs by 9 ps and more")
-    print("not compared: obstructions, the GDS, the SPEF, the netlist, the SDC's budgets, the reset pins, "
-          "ports outside the samples, and the shift mode")
+    print("not compared: obstructions, the GDS, the SPEF, the netlist, the SDC's budgets (make check-handoff-sdc "
+          "compares them), the reset pins in the functional mode, and ports outside the samples")
+    sys.exit(1 if misses else 0)
+
+
+# --- the integration SDCs against the sign-off constraints ---
+
+def tcl_words(command):
+    """Split one Tcl command into words; braces and brackets keep their text whole."""
+    words, word, depth, index = [], "", 0, 0
+    while index < len(command):
+        char = command[index]
+        if char in "{[":
+            depth += 1
+        elif char in "}]":
+            depth -= 1
+        if char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+        index += 1
+    if depth != 0:
+        raise ValueError(f"unbalanced braces or brackets in: {command}")
+    if word:
+        words.append(word)
+    return words
+
+
+def sdc_commands(path):
+    """(line number, command) for each command of an SDC, comments dropped, open braces joined."""
+    commands, pending, start = [], "", 0
+    for number, line in enumerate(open(path), 1):
+        if not pending and (not line.strip() or line.lstrip().startswith("#")):
+            continue
+        if not pending:
+            start = number
+        pending += " " + line.strip()
+        if pending.count("{") + pending.count("[") == pending.count("}") + pending.count("]"):
+            commands.append((start, " ".join(pending.split())))
+            pending = ""
+    if pending:
+        raise ValueError(f"{path}:{start}: command not closed")
+    return commands
+
+
+def port_patterns(word):
+    """Patterns of a [get_ports ...] word."""
+    match = re.fullmatch(r"\[get_ports \{?([^{}\[\]]*(?:\[\d+\][^{}\[\]]*)*)\}?\]", word)
+    if not match:
+        raise ValueError(f"not a get_ports word: {word}")
+    return match.group(1).split()
+
+
+def expand_ports(netlist, top):
+    """Every port bit of the block: name to direction."""
+    bits = {}
+    for direction, width, name in read_ports(netlist, top):
+        if width:
+            high, low = (int(value) for value in re.findall(r"\d+", width))
+            for bit in range(min(high, low), max(high, low) + 1):
+                bits[f"{name}[{bit}]"] = direction
+        else:
+            bits[name] = direction
+    return bits
+
+
+def match_ports(patterns, bits, where):
+    """Port bits named by get_ports patterns; a bus name alone stands for all its bits."""
+    found = set()
+    for pattern in patterns:
+        expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+        matched = {bit for bit in bits if re.fullmatch(expression, bit) or re.fullmatch(expression + r"\[\d+\]", bit)}
+        if not matched:
+            raise ValueError(f"{where}: pattern {pattern} names no port")
+        found |= matched
+    return found
+
+
+class SignoffConstraints:
+    """The sign-off constraints of one mode, read through their sources: budgets by port bit,
+    and the other commands in the plain form that the integration SDC writes."""
+
+    ignored = ("set_driving_cell",)
+
+    def __init__(self, path, bits, apart):
+        self.bits = bits
+        self.apart = apart
+        self.read_apart = []
+        self.variables = {}
+        self.budgets = {}
+        self.static = []
+        self.sourced = []
+        self.read(path)
+
+    def read(self, path):
+        for number, command in sdc_commands(path):
+            where = f"{path}:{number}"
+            words = tcl_words(command)
+            if words[0] == "source":
+                target = words[1]
+                local = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", target)
+                if local and local.group(1) in self.apart:
+                    self.read_apart.append(local.group(1))
+                elif local:
+                    self.read(os.path.join(os.path.dirname(path), local.group(1)))
+                else:
+                    self.sourced.append(target)
+                continue
+            if words[0] == "set" and len(words) == 3:
+                arrival = re.fullmatch(r"\[at_mean_arrival (\w+)\]", words[2])
+                self.variables[words[1]] = ("clock", arrival.group(1)) if arrival else ("text", words[2])
+                continue
+            if words[0] in self.ignored:
+                continue
+            words = self.plain(words, where)
+            if words[0] in ("set_input_delay", "set_output_delay") and ("-max" in words or "-min" in words):
+                self.add_budget(words, where)
+            else:
+                self.static.append(" ".join(words))
+
+    def plain(self, words, where):
+        """Variables substituted, and a clock taken at the mean arrival written as -clock."""
+        result = []
+        for word in words:
+            arrival = re.fullmatch(r"\{\*\}\[at_mean_arrival (\w+)\]", word)
+            expanded = re.fullmatch(r"\{\*\}\$(\w+)", word)
+            variable = re.fullmatch(r"\$(\w+)", word)
+            if arrival:
+                result += ["-clock", arrival.group(1)]
+            elif expanded or variable:
+                name = (expanded or variable).group(1)
+                if name not in self.variables:
+                    raise ValueError(f"{where}: ${name} is not set")
+                kind, value = self.variables[name]
+                if expanded and kind != "clock":
+                    raise ValueError(f"{where}: {{*}}${name} is not a clock arrival")
+                result += ["-clock", value] if kind == "clock" else [value]
+            else:
+                result.append(word)
+        return result
+
+    def add_budget(self, words, where):
+        direction = words[0].split("_")[1]
+        clock = words[words.index("-clock") + 1]
+        side = "max" if "-max" in words else "min"
+        value = float(words[words.index(f"-{side}") + 1])
+        for bit in match_ports(port_patterns(words[-1]), self.bits, where):
+            self.budgets[(bit, direction, side)] = (clock, value)
+
+
+def view_budgets(path, bits):
+    """Budgets of a written integration SDC: each port delay less the mean clock arrival
+    that its comment gives. Also the static commands, and the means by clock."""
+    static, budgets, means = [], {}, {}
+    in_budgets = False
+    for line in open(path):
+        mean = re.match(r"# (\w+), mean late arrival ([-\d.]+) ps, mean early arrival ([-\d.]+) ps", line)
+        if mean:
+            means[mean.group(1)] = {"late": float(mean.group(2)), "early": float(mean.group(3))}
+        if line.startswith("# port budgets"):
+            in_budgets = True
+    budget_part = False
+    for number, command in sdc_commands(path):
+        words = tcl_words(command)
+        is_delay = words[0] in ("set_input_delay", "set_output_delay") and ("-max" in words or "-min" in words)
+        if not is_delay:
+            static.append(" ".join(words))
+            continue
+        budget_part = True
+        direction = words[0].split("_")[1]
+        clock = words[words.index("-clock") + 1]
+        side = "max" if "-max" in words else "min"
+        delay = float(words[words.index(f"-{side}") + 1])
+        if clock not in means:
+            raise ValueError(f"{path}:{number}: no mean arrival given for {clock}")
+        # input: delay = budget + late (max) or early (min) mean; output: delay = budget - early (max) or late (min)
+        reference = {("input", "max"): "late", ("input", "min"): "early",
+                     ("output", "max"): "early", ("output", "min"): "late"}[(direction, side)]
+        offset = means[clock][reference]
+        value = delay - offset if direction == "input" else delay + offset
+        for bit in match_ports(port_patterns(words[-1]), bits, f"{path}:{number}"):
+            budgets[(bit, direction, side)] = (clock, value)
+    if not in_budgets or not budget_part:
+        raise ValueError(f"{path}: no port budgets")
+    return static, budgets, means
+
+
+def report_means(path):
+    """Mean early and late register clock arrival by clock, from a clock report of the views."""
+    means = {}
+    for line in open(path):
+        match = re.match(r"\w+ (\w+)\s+\d+ registers .*mean\s+([-\d.]+)\s+late .*mean\s+([-\d.]+)\s+latency", line)
+        if match:
+            means[match.group(1)] = {"early": float(match.group(2)), "late": float(match.group(3))}
+    if not means:
+        raise ValueError(f"{path}: no register arrival line")
+    return means
+
+
+def compare_sdc(args):
+    try:
+        compare_sdc_files(args)
+    except (OSError, ValueError) as error:
+        print(f"MISS  sdc: {error}")
+        print("check_handoff sdc: the constraints could not be read")
+        sys.exit(1)
+
+
+def compare_sdc_files(args):
+    misses, passed = [], 0
+    bits = expand_ports(args.netlist, args.top)
+    signoff = SignoffConstraints(args.signoff_sdc, bits, args.apart)
+    missing = set(args.apart) - set(signoff.read_apart)
+    if missing:
+        misses.append(f"MISS  sdc: {', '.join(sorted(missing))} not sourced by {args.signoff_sdc}")
+    integration = [" ".join(tcl_words(command)) for _, command in sdc_commands(args.integration)]
+    expected = list(signoff.static)
+    for command in args.added:
+        expected.append(command)
+    for command in sorted(set(expected) | set(integration)):
+        have, want = integration.count(command), expected.count(command)
+        if have != want:
+            misses.append(f"MISS  sdc: '{command}' stands {have} times in the integration SDC, "
+                          f"{want} times in the sign-off constraints")
+        else:
+            passed += 1
+    print(f"sdc: {len(set(expected))} commands of the sign-off constraints against the integration SDC "
+          f"(sources outside the project, not compared: {', '.join(signoff.sourced) or 'none'}; "
+          f"read apart by both: {', '.join(signoff.read_apart)}; "
+          f"left out on purpose: {', '.join(SignoffConstraints.ignored)}; added: {len(args.added)})")
+    if not signoff.budgets:
+        misses.append(f"MISS  sdc: no port budget in {args.signoff_sdc}")
+    unbudgeted = match_ports(args.unbudgeted, bits, "--unbudgeted")
+    for bit, direction in sorted(bits.items()):
+        for side in ("max", "min"):
+            if bit not in unbudgeted and (bit, direction, side) not in signoff.budgets:
+                misses.append(f"MISS  sdc: {direction} {bit} has no -{side} budget in the sign-off constraints")
+    for corner in args.corners:
+        view = f"{args.views}/{args.top}_{args.view_prefix}{corner}.sdc"
+        try:
+            static, budgets, means = view_budgets(view, bits)
+            measured = report_means(f"{args.views}/clocks_{args.view_prefix}{corner}.rpt")
+        except (OSError, ValueError) as error:
+            misses.append(f"MISS  sdc {args.view_prefix}{corner}: {error}")
+            continue
+        if static != [command for command in integration]:
+            misses.append(f"MISS  sdc {args.view_prefix}{corner}: the commands ahead of the budgets differ from the integration SDC")
+        else:
+            passed += 1
+        for clock in sorted(set(means) | set(measured)):
+            for kind in ("early", "late"):
+                given, report = means.get(clock, {}).get(kind), measured.get(clock, {}).get(kind)
+                if given is None or report is None or abs(given - report) > 0.05:
+                    misses.append(f"MISS  sdc {args.view_prefix}{corner}: {clock} mean {kind} arrival {given} ps in the SDC, {report} ps measured")
+                else:
+                    passed += 1
+        worst = 0.0
+        for key in sorted(set(signoff.budgets) | set(budgets)):
+            bit, direction, side = key
+            want, have = signoff.budgets.get(key), budgets.get(key)
+            if want is None or have is None:
+                misses.append(f"MISS  sdc {args.view_prefix}{corner}: {bit} {direction} -{side} budget {have and round(have[1], 1)} "
+                              f"in the view, {want and want[1]} in the sign-off constraints")
+                continue
+            gap = abs(have[1] - want[1])
+            worst = max(worst, gap)
+            if have[0] != want[0] or gap > args.tolerance_ps:
+                misses.append(f"MISS  sdc {args.view_prefix}{corner}: {bit} {direction} -{side} budget {have[1]:.1f} ps on {have[0]} in the view, "
+                              f"{want[1]:.1f} ps on {want[0]} in the sign-off constraints")
+            else:
+                passed += 1
+        print(f"sdc {args.view_prefix}{corner}: {len(signoff.budgets)} port budgets (port bit and side) against the view, "
+              f"largest gap {worst:.2f} ps (at most {args.tolerance_ps:g})")
+    for line in misses:
+        print(line)
+    print(f"check_handoff sdc: {passed} passed, {len(misses)} missed")
+    print("compared: each command of the sign-off constraints other than the port budgets, written plainly, against the "
+          "integration SDC; at each corner, the view SDC's commands ahead of its budgets against the integration SDC, "
+          "its mean clock arrivals against the clock report, and each port bit's budget (its delay less the mean "
+          "arrival) against the sign-off constraints")
+    print(f"not compared: {', '.join(args.apart)}, which the views' sessions read unchanged")
     sys.exit(1 if misses else 0)
 
 
@@ -214,9 +496,23 @@ def main():
     check.add_argument("--tables", required=True)
     check.add_argument("--corners", nargs="+", required=True)
     check.add_argument("--tolerance-ps", type=float, required=True)
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--signoff-sdc", required=True, help="the sign-off constraints of the views' mode")
+    sdc.add_argument("--integration", required=True, help="the committed integration SDC")
+    sdc.add_argument("--apart", nargs="*", default=[], help="files that the sign-off constraints source and the views' sessions read apart")
+    sdc.add_argument("--added", nargs="*", default=[], help="commands that only the integration SDC has")
+    sdc.add_argument("--unbudgeted", nargs="*", default=[], help="ports that have no budget: clocks, resets, modes")
+    sdc.add_argument("--netlist", required=True)
+    sdc.add_argument("--top", required=True)
+    sdc.add_argument("--views", required=True)
+    sdc.add_argument("--corners", nargs="+", required=True)
+    sdc.add_argument("--view-prefix", default="", help="before the corner in the views' names: shift_ for the shift mode")
+    sdc.add_argument("--tolerance-ps", type=float, required=True)
     args = parser.parse_args()
     if args.command == "wrapper":
         write_wrapper(args)
+    elif args.command == "sdc":
+        compare_sdc(args)
     else:
         compare(args)
 

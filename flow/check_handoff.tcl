@@ -31,13 +31,17 @@ if {$view eq "flat"} {
     read_sdc $constraints_dir/derates.sdc
 }
 
-# sample ports of each interface
+# sample ports of each interface, and in shift mode the reset pins, which are then
+# synchronous inputs
 set samples {
     ingest {ing_axis_tdata[0] ing_axis_tdata[127] ing_axis_tuser[10] ing_axis_tlast ing_axis_tvalid ing_axis_tready}
     egress {egr_axis_tdata[0] egr_axis_tdata[127] egr_axis_tuser[31] egr_axis_tlast egr_axis_tvalid egr_axis_tready}
     soft_read {sreq_data[0] sreq_data[15] sreq_valid sreq_ready}
     apb {apb_paddr[2] apb_pwdata[0] apb_psel apb_penable apb_prdata[0] apb_pready apb_pslverr}
     scan {scan_in[0] scan_in[14] scan_in[15] scan_out[0] scan_out[14] scan_out[15]}
+}
+if {$::env(CHECK_MODE) eq "shift"} {
+    lappend samples reset {core_rst_n apb_rst_n}
 }
 
 # Inputs give the setup and hold slack of their worst path, outputs the slack of the

@@ -3,8 +3,23 @@ source $flow_dir/settings.tcl
 source $flow_dir/liberty_files.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
-set stem $handoff_dir/${design}_[string tolower $corner]
 set constraints_dir [file dirname $::env(SDC_FILE)]
+# func views, or shift views for the chip's scan: scan_en and test_mode high, both clocks
+# at 10 ns and the reset pins synchronous inputs
+set mode $::env(HANDOFF_MODE)
+set spef $handoff_dir/${design}_[string tolower $corner].spef
+if {$mode eq "func"} {
+    set name ${design}_[string tolower $corner]
+    set integration_sdc $constraints_dir/integration.sdc
+    set clock_report $handoff_dir/clocks_[string tolower $corner].rpt
+} elseif {$mode eq "shift"} {
+    set name ${design}_shift_[string tolower $corner]
+    set integration_sdc $constraints_dir/integration_shift.sdc
+    set clock_report $handoff_dir/clocks_shift_[string tolower $corner].rpt
+} else {
+    error "handoff: mode $mode is neither func nor shift"
+}
+set stem $handoff_dir/$name
 
 # Only this corner's libraries are loaded, since with several the fast view gets the
 # slow clock-to-output.
@@ -15,15 +30,17 @@ read_db $::env(HANDOFF_DB)
 source $platform_dir/setRC.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 
-# parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stem.spef
+# parasitics, extracted in the func session; the shift session reads them
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
 
 # The load is set ahead of the parasitics, since a later set_load is timed wrongly until
 # they are read again.
-read_sdc $constraints_dir/integration.sdc
+read_sdc $integration_sdc
 read_sdc $constraints_dir/derates.sdc
-read_spef $stem.spef
+read_spef $spef
 
 # clock arrival at the registers
 # The SRAMs are clocked early on purpose and the clock gates are no sinks, so both are
@@ -46,7 +63,7 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set report [open $handoff_dir/clocks_[string tolower $corner].rpt w]
+set report [open $clock_report w]
 foreach clock {core_clk apb_clk} {
     foreach kind {register sram} {
         set arrivals [clock_arrivals $clock $kind]
@@ -68,9 +85,11 @@ foreach clock {core_clk apb_clk} {
 close $report
 
 # port budgets
-# They must follow constraints/interfaces.sdc, which counts them from the registers' mean
-# clock arrival through at_mean_arrival. Here the measured means go in as numbers, the
-# late one where the timer takes a late clock arrival and the early one elsewhere.
+# They must follow constraints/interfaces.sdc and, in shift mode, the reset budgets of
+# constraints/shift.sdc, which count them from the registers' mean clock arrival through
+# at_mean_arrival. Here the measured means go in as numbers, the late one where the timer
+# takes a late clock arrival and the early one elsewhere. make check-handoff-sdc compares
+# the written budgets with those files.
 set budgets {
     core_clk ingest input {ing_axis_tdata* ing_axis_tuser* ing_axis_tlast ing_axis_tvalid} 450 0
     core_clk ingest output {ing_axis_tready} 450 0
@@ -87,14 +106,17 @@ set budgets {
     apb_clk scan input {scan_in[15]} 2000 0
     apb_clk scan output {scan_out[15]} 2000 0
 }
+if {$mode eq "shift"} {
+    lappend budgets core_clk {core reset} input {core_rst_n} 2000 0 apb_clk {APB reset} input {apb_rst_n} 2000 0
+}
 
 # The committed part is copied up to its note on the budgets, which this file replaces.
-set source_sdc [open $constraints_dir/integration.sdc]
+set source_sdc [open $integration_sdc]
 set static_part [read $source_sdc]
 close $source_sdc
 set static_part [string trimright [string range $static_part 0 [string first "# port budgets" $static_part]-1]]
 set sdc [open $stem.sdc w]
-puts $sdc "# Written by flow/handoff.tcl from constraints/integration.sdc and the layout"
+puts $sdc "# Written by flow/handoff.tcl from constraints/[file tail $integration_sdc] and the layout"
 puts $sdc "# [file tail $::env(HANDOFF_DB)] at $corner, whose clock arrivals the port delays include."
 puts $sdc ""
 puts $sdc $static_part
@@ -128,4 +150,4 @@ foreach {clock interface direction ports max min} $budgets {
 close $sdc
 
 # views
-write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $stem.lib
+write_timing_model -library_name $name -cell_name $design $stem.lib
