@@ -31,7 +31,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
+    check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
@@ -314,24 +314,41 @@ layout-checks: $(RESULTS)/6_route.gds
 DRC_SEEDS ?= 2 3 4 5 6
 DRC_JOBS ?= 4
 
+# $(1) the configuration's name, $(2) the folder prefix of the seeds' runs, $(3) the report
+define drc_seeds
+mkdir -p $(LOGS) $(REPORTS)
+for seed in $(DRC_SEEDS); do \
+    signoff run signoff/$(1).toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(BUILD)/$(2)$$seed \
+        > $(LOGS)/$(2)$$seed.log 2>&1 & \
+done; \
+wait; status=0; \
+for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/$(2)$$seed.log | cut -c1-60)"; \
+    grep -q "^PASS  drc" $(LOGS)/$(2)$$seed.log || status=1; done; exit $$status
+$(KLAYOUT_PYTHON) flow/drc_windows.py --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+    --def $(RESULTS)/6_route.def --macro $(MACRO) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
+    --keepout $(DIE_WIDTH_MINUS_KEEPOUT) $(DIE_HEIGHT_MINUS_KEEPOUT) $(DIE_WIDTH) $(DIE_HEIGHT) \
+    $(BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) > $(REPORTS)/$(3).rpt; \
+    status=$$?; cat $(REPORTS)/$(3).rpt; exit $$status
+endef
+setting = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
+DIE_WIDTH = $(call setting,die_width)
+DIE_HEIGHT = $(call setting,die_height)
+MACRO = $(call setting,macro_master)
+DIE_WIDTH_MINUS_KEEPOUT = $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - $(call setting,keepout_side) }')
+DIE_HEIGHT_MINUS_KEEPOUT = $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) - $(call setting,keepout_side) }')
+
 drc-seeds: $(RESULTS)/6_route.gds
-	mkdir -p $(LOGS)
-	for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$(DESIGN).toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(BUILD)/drc_seed$$seed \
-	        > $(LOGS)/drc_seed$$seed.log 2>&1 & \
-	done; \
-	wait; status=0; \
-	for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/drc_seed$$seed.log | cut -c1-60)"; \
-	    grep -q "^PASS  drc" $(LOGS)/drc_seed$$seed.log || status=1; done; exit $$status
-	$(KLAYOUT_PYTHON) flow/drc_windows.py --width $$(sed -n 's/^set die_width //p' flow/settings.tcl) \
-	    --height $$(sed -n 's/^set die_height //p' flow/settings.tcl) \
-	    $(BUILD)/signoff/$(DESIGN)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc_seed$(seed)/drc) > $(REPORTS)/drc_windows.rpt; \
-	    status=$$?; cat $(REPORTS)/drc_windows.rpt; exit $$status
+	$(call drc_seeds,$(DESIGN),drc_seed,drc_windows)
+
+# the same draws on the recovered layout, whose swaps change the threshold-voltage layers
+drc-seeds-recovered: $(RESULTS)/7_recover.gds
+	$(call drc_seeds,$(DESIGN)_recovered,drc_rec_seed,drc_windows_recovered)
 
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
 CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
     equivalence-routed scan-sim-routed reset-sim-routed drc-seeds
-RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest check-handoff-sdc-selftest
+RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest check-handoff-sdc-selftest \
+    drc-seeds-recovered
 
 define whole_signoff
 signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOGS)/$(2).log; tail -1 $(LOGS)/$(2).log; \

@@ -36,6 +36,56 @@ def square(low, high, size, border):
     return from_low if miss_low <= miss_high else from_high
 
 
+def macro_boxes(def_path, master, lef_path):
+    """Outlines of the placed instances of one macro, in um, from the DEF and the macro's LEF."""
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", open(lef_path).read(), re.M)
+    if not size:
+        sys.exit(f"drc_windows: no SIZE in {lef_path}")
+    width, height = float(size.group(1)), float(size.group(2))
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for x, y, orient in re.findall(rf"- \S+ {master} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text):
+        turned = orient in ("E", "W", "FE", "FW")
+        w, h = (height, width) if turned else (width, height)
+        boxes.append((int(x) / units, int(y) / units, int(x) / units + w, int(y) / units + h))
+    if not boxes:
+        sys.exit(f"drc_windows: no {master} in {def_path}")
+    return boxes
+
+
+def inside(square, box):
+    return box[0] <= square[0] and box[1] <= square[1] and square[2] <= box[2] and square[3] <= box[3]
+
+
+def region_map(args, covered):
+    """Each window's region: k wholly in the keep-out, m wholly over an SRAM, l the rest."""
+    boxes = macro_boxes(args.def_file, args.macro, args.macro_lef)
+    size_x, size_y = args.width / args.columns, args.height / args.rows
+    regions = {}
+    for index in range(args.columns * args.rows):
+        row, column = divmod(index, args.columns)
+        square = (column * size_x, row * size_y, (column + 1) * size_x, (row + 1) * size_y)
+        if inside(square, tuple(args.keepout)):
+            regions[index] = "k"
+        elif any(inside(square, box) for box in boxes):
+            regions[index] = "m"
+        else:
+            regions[index] = "l"
+    names = {"l": "logic and channels", "m": "over an SRAM", "k": "in the keep-out"}
+    for kind in "lmk":
+        total = sum(1 for value in regions.values() if value == kind)
+        done = sum(1 for index, value in regions.items() if value == kind and index in covered)
+        print(f"{names[kind]}: {done} of {total} windows checked")
+    print("map, north at the top: upper case checked, lower case not; L logic and channels, M over an SRAM, K keep-out")
+    for row in reversed(range(args.rows)):
+        line = ""
+        for column in range(args.columns):
+            index = row * args.columns + column
+            line += regions[index].upper() if index in covered else regions[index]
+        print(f"  {line}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs, one a seed")
@@ -44,6 +94,10 @@ def main():
     parser.add_argument("--columns", type=int, default=30)
     parser.add_argument("--rows", type=int, default=15)
     parser.add_argument("--border", type=float, default=0.6)
+    parser.add_argument("--def", dest="def_file", help="with --macro and --macro-lef: a map of the windows by region")
+    parser.add_argument("--macro")
+    parser.add_argument("--macro-lef")
+    parser.add_argument("--keepout", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), default=[0, 0, 0, 0])
     args = parser.parse_args()
 
     covered = set()
@@ -58,6 +112,8 @@ def main():
         covered |= indices
         print(f"{folder}: {len(paths)} windows, {len(new)} new, {len(covered)} of {args.columns * args.rows} together")
     print(f"covered {len(covered)} of {args.columns * args.rows} windows")
+    if args.def_file:
+        region_map(args, covered)
 
 
 if __name__ == "__main__":

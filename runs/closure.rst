@@ -191,7 +191,44 @@ The draws fall mostly on the band between the macro rows and on the datapath reg
 and rarely on windows over the SRAMs (black boxes in the GDS) or the keep-out, so the
 new windows of each draw shrink quickly. Each seed's run took about 19 minutes with four
 cores. 225 of the 450 windows were checked on the closed GDS and none had a violation;
-the other 225 were not checked. The recovered GDS had the whole run's draw only.
+the other 225 were not checked.
+
+Run ``drc_recovered`` (commit d1550ea's tree, on the recovered GDS of run ``closure``,
+whose DEF is byte-identical) ran the same seeds 2 to 6 on the recovered layout, each
+with its own ``--out`` and four cores, 988 to 1,097 s each: every one ended ``PASS  drc
+3 of 3 items passed``. The swaps change only the threshold-voltage layers, and each seed
+drew the same 90 windows as on the closed GDS, so the recovered layout too has 225 of 450
+windows checked, none with a violation. ``make drc-seeds-recovered`` repeats it.
+
+``flow/drc_windows.py`` now also sorts the windows by region, from the SRAM places in
+the DEF and the keep-out in the flow settings (a window counts as over an SRAM or in the
+keep-out only if it lies wholly there). For the draws of both layouts::
+
+    logic and channels: 215 of 355 windows checked
+    over an SRAM: 9 of 70 windows checked
+    in the keep-out: 1 of 25 windows checked
+    map, north at the top: upper case checked, lower case not; L logic and channels, M over an SRAM, K keep-out
+      lllllllllllLlllllllllllllkkkkk
+      mmmllmmmlMmLllmmlllllllllkkkkk
+      mmmlLmmmlmmlLLMmlLLLLLLLlkkkkk
+      mmmLlmmMlmMlLlmmLLLLLLLLLkKkkk
+      lllLLllllLlLlLlllLLLLLLLlkkkkk
+      llllLLLLLLLLlLLLLLLLLLLLLLLlll
+      llLLlLLLLLLLLLLLLLLLLLLLLLLLLL
+      LLLlLLLLLLLLLLLLLLLLLLLLLLLLLL
+      LLLLlLLLLLLLLLLLLLLLLLLLLLLLLL
+      lLLLLLLLLLLLLLlLLLLLLLLLLlLLLL
+      llLlLlllLlllLLllLLLLLLLLLLLLLL
+      mmmlLmmmlMMLlLmmLLLLLLLLLllLll
+      mmmLLmmmlmmLlLmmllllLLLlLLLlll
+      mmmlLMmmlmmlllmmllllllllLlllll
+      MmmllmmmlmMllLmmlllLllllllllll
+
+The band between the macro rows is checked almost whole. The 140 logic windows left
+unchecked lie mostly in the two outer rows of windows along the north and south edges,
+in the channels between the SRAMs and beside the keep-out; the south edge holds the
+clock, reset, APB, soft-read and scan pins. Of the SRAM windows only 9 of 70 and of the
+keep-out 1 of 25 were drawn.
 
 Open classes
 ============
