@@ -465,6 +465,11 @@ Limits of the views
   and every figure that rests on them (the minimum period, paths inside the block that
   start or end at an SRAM, the SRAM power) is an estimate. No port path runs through an
   SRAM.
+* Inside the block, the recovered layout's worst slacks at sign-off are +13.6 ps for
+  setup at SS and +2.1 ps for hold at FF in func (run ``closure``), with the block's
+  uncertainty (25 ps setup, 8 ps hold) and derates. A chip that times the block flat,
+  with its own derates, uncertainty or extraction, can read the inner paths a few ps
+  differently, and the hold margin at FF is small.
 * The IR drop is static, fed at the M9 pins, with no package or bump model and no
   switching current.
 * The views model the two signed-off modes, func and shift. A capture cycle with
