@@ -42,6 +42,31 @@ written by run ``closed_record`` (``signoff run signoff/ldpc_decoder.toml --reco
 the same commit's flow, and passed. The flow repeats exactly with its pinned thread
 counts, so the two runs gave the same figures.
 
+Third clean run
+===============
+
+Run ``handoff_rerun`` is ``make signoff THREADS=8`` on a clean checkout of commit
+``deee4ef`` with an empty ``build/``, the commit that adds the shift views, the SDC check
+and the DRC draws on the recovered GDS to ``make signoff``. It rebuilt both layouts, whose
+DEFs are byte-identical to those of run ``closure`` (MD5 ``03393738…`` for
+``6_route.def`` and ``a4ca3470…`` for ``7_recover.def`` in both), ran both whole
+sign-offs and every own check,
+and exited 0 after 5,785 s. The CI ran on the same machine during its first 7 minutes::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_handoff: 805 passed, 0 missed
+    check_handoff sdc: 2647 passed, 0 missed
+    check_handoff sdc: 2655 passed, 0 missed
+    covered 225 of 450 windows
+
+Both record checks passed 17 of 17 against ``runs/signoff.csv``, so every recorded figure
+is unchanged. ``make release`` on the same build at commit ``b7fbd2b`` (run
+``release_rerun``, 837 s) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Against the freeze run
 ======================
 
