@@ -31,7 +31,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
 .PHONY: all synth floorplan scan place cts groute droute gds image ci-flow equivalence early check-floorplan \
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
-    check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
+    check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
 all: ci-flow
 
@@ -381,7 +381,20 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
         $(addprefix $(HANDOFF)/$(DESIGN)_shift_$(corner),.lib .sdc))
 HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl constraints/derates.sdc flow/handoff.tcl
 
-handoff: $(HANDOFF_VIEWS) check-handoff check-handoff-sdc
+HANDOFF_REPORT = $(HANDOFF)/$(DESIGN)_vt_leakage.rpt
+handoff: $(HANDOFF_VIEWS) handoff-report check-handoff check-handoff-sdc
+
+# the Vt mix of both layouts and the leakage before and after on one workload, which go
+# with the views; each part is an own check's report and fails with it
+handoff-report: check-vt-share check-vt-mix check-leakage
+	mkdir -p $(HANDOFF)
+	{ echo "Vt mix and leakage of $(DESIGN), written by make handoff from the reports of"; \
+	  echo "check-vt-share, check-vt-mix and check-leakage"; echo; \
+	  echo "Vt mix of the closed layout (6_route), cells by flavour"; cat $(REPORTS)/vt_share.rpt; echo; \
+	  echo "Vt mix of the recovered layout ($(HANDOFF_STAGE)), from which the views are made"; \
+	  cat $(REPORTS)/vt_mix_recovered.rpt; echo; \
+	  echo "Leakage and power at TT on the workload's activity, closed and recovered"; cat $(REPORTS)/leakage.rpt; \
+	} > $(HANDOFF_REPORT)
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
 	mkdir -p $(HANDOFF)

@@ -49,6 +49,11 @@ Views
    * - ``clocks_ss.rpt``, ``_tt.rpt``, ``_ff.rpt`` (and ``clocks_shift_*.rpt``)
      - clock arrivals at the registers and SRAMs, from which the tables below are taken
      - ``flow/handoff.tcl``
+   * - ``ldpc_decoder_vt_leakage.rpt``
+     - cells by threshold flavour on the closed and the recovered layout, and leakage and
+       power at TT on the workload's activity before and after the recovery
+     - the Makefile's ``handoff-report``, from the reports of ``check-vt-share``,
+       ``check-vt-mix`` and ``check-leakage``
 
 The corners are those of the kit's libraries:
 
