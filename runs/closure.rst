@@ -67,6 +67,14 @@ is unchanged. ``make release`` on the same build at commit ``b7fbd2b`` (run
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Run ``views_rerun`` is the same on a clean checkout of commit ``363ab25``, which adds
+the Vt-mix and leakage report to the views: it exited 0 after 5,709 s, with the same
+DEFs, both whole sign-offs ``SIGNOFF PASS`` with records 17 of 17, ``check_handoff: 805
+passed, 0 missed``, both SDC checks without a miss, 225 of 450 windows on each layout,
+and ``build/handoff/ldpc_decoder_vt_leakage.rpt`` written.
+``make release`` on that build (run ``release_views``, 937 s) ended ``SIGNOFF PASS
+ldpc_decoder_recovered: 30 passed`` with its record 17 of 17.
+
 Against the freeze run
 ======================
 
