@@ -16,13 +16,13 @@ GROUTE_HOOKS = tools/groute_repair.tcl
 
 # synthesis: $(1) output folder, $(2) log
 define synthesize
-env SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+env FLOW_GRADE=$(GRADE) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
     $(GATESYN) tools/synth.tcl > $(2) 2>&1
 endef
 
 # layout step: $(1) script, $(2) log
 define layout
-env RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+env FLOW_GRADE=$(GRADE) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
     POST_ROUTE_TCL=$(ROUTE_HOOKS) GROUTE_REPAIR_TCL=$(GROUTE_HOOKS) $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
 
