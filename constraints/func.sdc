@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] grade.sdc]
+
 # clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -18,7 +20,7 @@ source [file join [file dirname [info script]] interfaces.sdc]
 # an input that has none.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival apb_clk] 0 [get_ports apb_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # reset bypass

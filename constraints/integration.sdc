@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] grade.sdc]
+
 # clocks
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -19,16 +21,16 @@ set_load 4 [all_outputs]
 # The zero input delay only gives the bound a start.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # clock domain crossings
 # Every path between the clocks ends on a sync_2ff first stage or on a register that
 # loads handshake data held stable while its request is high, so it is bounded to one
 # core period and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # port budgets

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] grade.sdc]
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
@@ -17,9 +19,9 @@ set_load 4 [all_outputs]
 # Every path between the clocks ends on a sync_2ff first stage or on a register that
 # loads handshake data held stable while its request is high, so it is bounded to one
 # core period and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # port budgets

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] grade.sdc]
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]

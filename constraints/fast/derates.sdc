@@ -1,0 +1,1 @@
+../derates.sdc
