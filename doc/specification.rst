@@ -8,6 +8,8 @@ AXI4-Stream ingest port, decodes them with hard decisions, asks the flash
 sequencer for soft data when decoding stalls, and returns the user data with
 a status on an AXI4-Stream egress port. Software configures it over APB3. The
 block is hardened flat on ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C).
+A faster speed grade of the same RTL, macros, outline and pins closes at
+1.2 GHz (833 ps); section "Budgets" derives its figures.
 
 The ports, the registers and the order of events at each shared resource are
 given in the Interface specification. This document gives the code, the
@@ -499,6 +501,79 @@ in SLVT (about 5,500 cells):
      - 20
    * - total (693 with the 5% derate), against 889 - 25 = 864
      - 660
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block at 833 ps at SS: the RTL, the eight
+macros, the outline, the keep-out and the pins stay those of release 1.0, and
+the layout starts from release 1.0's synthesized netlist. Uncertainty (25 ps
+setup, 8 ps hold), the 5% derates and the 10% SRAM derate are unchanged, and
+apb_clk stays at 5 ns. Every figure that follows the core period comes from the
+grade's one setting, ``constraints/fast/grade.sdc``.
+
+Its figures are derived from release 1.0's closed layout, timed at SS on the
+sign-off's parasitics by ``flow/path_classes.tcl`` (run record "Speed grade",
+run ``grade_budget``), not from the estimate above: that estimate assumed the
+loop in SLVT, while release 1.0 closed with 3.8% SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0, used of 889 ps
+     - At 833 ps
+   * - Flip loop (one cycle, ``flips`` to ``flips``)
+     - 840.9 ps
+     - -7.9 ps on release 1.0's cells, -17.9 ps against the flow's 10 ps
+       setup margin
+   * - SRAM read (clock to ``rd_out``, 218 ps access, 240 ps with the 10%
+       derate, to the M stage or egress)
+     - 435.7 ps
+     - +397.3 ps
+   * - SRAM inputs (address, data and enables; 50 ps setup, 55 ps derated)
+     - 810.4 ps
+     - +22.6 ps
+   * - Ingest inputs, ready output
+     - 723.2 ps, 796.8 ps
+     - +137.8 ps, +64.2 ps
+   * - Egress outputs, ready input
+     - 787.9 ps, 806.6 ps
+     - +70.1 ps, +51.4 ps
+   * - Soft-read request outputs, ready input
+     - 782.0 ps, 722.2 ps
+     - +73.0 ps, +132.8 ps
+   * - Whole of core_clk (a loop path, ``loop_shift`` to ``flips``)
+     - 847.5 ps
+     - -14.5 ps on release 1.0's cells
+
+"Used" is the period less the path's slack: the data path with its derates,
+the capture's setup, the uncertainty and the clock skew less the common-path
+credit. The flip loop's worst path on release 1.0 takes 67.8 ps from clock to
+output, 124.7 ps of fan-out (an inverter and two buffers that drive 16 and 14
+loads), 366.1 ps in the seven mux levels of the in-loop rotator, 48.0 ps in
+the XOR with the S register and 174.9 ps in the count and compare, 781.6 ps in
+all; setup 18.9 ps, uncertainty 25 ps and a launch clock 46.2 ps later than
+the capture's, less 30.7 ps of common-path credit, make 840.9 ps. Six of the
+seven rotator cells on it are RVT and one LVT. The loop therefore closes at
+833 ps only with its rotator and compare cells moved to faster flavours or
+larger sizes, which the flow's repair does where timing needs it, within the
+25% SLVT bound. Run record "Speed grade" gives the share that the closed
+grade needed.
+
+The port budgets keep their share of the period: ingest 450 of 889 ps (50.6%)
+becomes 422 of 833 ps, egress 400 (45.0%) becomes 375 and the soft-read
+request 350 (39.4%) becomes 328, which the core scan ports take too. APB keeps
+2.0 ns. The block's own share of each port path shrinks by the period's
+difference less the budget's: 28 ps for ingest, 31 ps for egress and 34 ps
+for the request. The crossing and reset bounds (``set_max_delay``) are one
+core period, 833 ps; release 1.0's worst such path used 450.9 ps. The shift
+mode keeps 10 ns on both clocks and the grade's port budgets.
+
+At 833 ps, 656 cycles a codeword at four iterations give 14,336 user bits in
+546.4 ns, 26,235 Mb/s, against a goal of 26,200 Mb/s. 657 cycles would give
+26,195 Mb/s, so 656 cycles is the most that the grade's goal allows, and the
+grade takes no pipeline stage that costs a cycle.
 
 Leakage recovery
 ================
