@@ -1,20 +1,36 @@
 DESIGN := ldpc_decoder
-BUILD := build
 RTL_DIR ?= rtl
 THREADS ?= 8
 
+# speed grade: empty for release 1.0 at 889 ps, or the name of a folder of constraints/ that
+# holds the grade's grade.sdc (fast: 833 ps, release 1.1). A grade builds in a folder of its
+# own, from release 1.0's synthesized netlist, and names its configurations and views after
+# itself.
+GRADE ?=
+BASE_BUILD := build
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := $(BASE_BUILD)$(if $(GRADE),/$(GRADE))
+CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
+CONFIG := $(DESIGN)$(GRADE_SUFFIX)
+VIEW := $(DESIGN)$(GRADE_SUFFIX)
+$(if $(wildcard $(CONSTRAINTS)/grade.sdc),,$(error grade '$(GRADE)': $(CONSTRAINTS)/grade.sdc is missing))
+grade_figure = $(shell sed -n 's/^set $(1) //p' $(CONSTRAINTS)/grade.sdc)
+CORE_PERIOD_PS := $(call grade_figure,core_period)
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
+
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 RTL_HEADERS = $(sort $(wildcard $(RTL_DIR)/*.svh))
-FUNC_SDC = constraints/func.sdc
+FUNC_SDC = $(CONSTRAINTS)/func.sdc
 # the integration SDC is no stage's input, since only the hand-off views read it
-SDC_FILES = $(filter-out constraints/integration.sdc,$(sort $(wildcard constraints/*.sdc)))
+SDC_FILES = $(filter-out $(CONSTRAINTS)/integration.sdc,$(sort $(wildcard $(CONSTRAINTS)/*.sdc)))
 
-SYNTH_DIR = $(BUILD)/synth
+SYNTH_DIR = $(BASE_BUILD)/synth
 RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_LOG = $(BASE_BUILD)/logs/1_synth.log
 
 comma := ,
 space := $(subst ,, )
@@ -22,7 +38,8 @@ space := $(subst ,, )
 include tools/tools.mk
 include tools/activity.mk
 
-FLOW_COMMON = flow/settings.tcl flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
+FLOW_COMMON = flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl \
+    $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -32,7 +49,8 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-messages summary scan-sim reset-sim check-floorplan-selftest signoff layout-checks check-clock-tree \
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
-    recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE
+    recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
+    synth-trial floorplan-only signoff-grade check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
 all: ci-flow
 
 # stage inputs by content
@@ -59,11 +77,34 @@ $(STAMPS)/recover_gds.sha256: $(RESULTS)/7_recover.odb FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST)
+ifeq ($(GRADE),)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(LOGS)
-	$(call synthesize,$(SYNTH_DIR),$(LOGS)/1_synth.log)
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_LOG))
 	python3 flow/cell_mix.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/vt_mix.rpt
+else
+# A grade starts from release 1.0's netlist, which its own rule builds or finds current.
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory GRADE= synth
+endif
+
+# a synthesis against the grade's period, used only to show its starting utilization in
+# the frozen core: the floorplan stops on a netlist that fills more than start_utilization
+SYNTH_TRIAL = $(BUILD)/synth_trial
+synth-trial:
+	@test -n "$(GRADE)" || { echo "synth-trial is for a speed grade: give GRADE"; exit 1; }
+	rm -rf $(SYNTH_TRIAL) && mkdir -p $(SYNTH_TRIAL)/results $(SYNTH_TRIAL)/reports $(LOGS)
+	$(call synthesize,$(SYNTH_TRIAL),$(LOGS)/1_synth_trial.log)
+	python3 flow/cell_mix.py $(SYNTH_TRIAL)/$(DESIGN).v > $(SYNTH_TRIAL)/vt_mix.rpt
+	$(MAKE) --no-print-directory floorplan-only RESULTS=$(SYNTH_TRIAL)/results REPORTS=$(SYNTH_TRIAL)/reports \
+	    SYNTH_NETLIST=$(SYNTH_TRIAL)/$(DESIGN).v FLOORPLAN_LOG=$(LOGS)/2_floorplan_trial.log; status=$$?; \
+	    grep -h "^floorplan:" $(LOGS)/2_floorplan_trial.log; exit $$status
+
+FLOORPLAN_LOG ?= $(LOGS)/2_floorplan.log
+floorplan-only:
+	mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(FLOORPLAN_LOG))
 
 # floorplan, macros, pins, keep-out, taps and power grid
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -135,7 +176,7 @@ $(REPORTS)/routed.png: $(RESULTS)/6_route.odb flow/image.tcl
 	test -s $@
 
 check-messages: $(RESULTS)/3_place.odb
-	$(call check_messages,$(LOGS)/1_synth.log $(LOGS)/2_floorplan.log $(LOGS)/3_scan.log $(LOGS)/4_place.log \
+	$(call check_messages,$(SYNTH_LOG) $(LOGS)/2_floorplan.log $(LOGS)/3_scan.log $(LOGS)/4_place.log \
 	    $(REPORTS)/check_setup.rpt)
 
 check-floorplan: $(RESULTS)/3_place.odb
@@ -159,6 +200,17 @@ check-floorplan-selftest: $(RESULTS)/3_place.odb
 	    > $(BUILD)/selftest/wider.log 2>&1
 	grep -q "MISS  outline: die 300.240 x 149.850 um, frozen at 299.700 x 149.850 um" $(BUILD)/selftest/wider.log
 
+# worst setup paths by class at SS: placed with ideal clocks, and routed on the flow's extraction
+path-classes: $(RESULTS)/3_place.odb flow/path_classes.tcl
+	env CLASS_DB=$(RESULTS)/3_place.odb CLASS_SPEF=none CLASS_REPORT=$(REPORTS)/path_classes_placed.rpt \
+	    $(call layout,flow/path_classes.tcl,$(LOGS)/5_path_classes.log) || { tail -5 $(LOGS)/5_path_classes.log; exit 1; }
+	cat $(REPORTS)/path_classes_placed.rpt
+
+path-classes-routed: $(RESULTS)/6_route.spef flow/path_classes.tcl
+	env CLASS_DB=$(RESULTS)/6_route.odb CLASS_SPEF=$(RESULTS)/6_route.spef CLASS_REPORT=$(REPORTS)/path_classes_routed.rpt \
+	    $(call layout,flow/path_classes.tcl,$(LOGS)/11_path_classes.log) || { tail -5 $(LOGS)/11_path_classes.log; exit 1; }
+	cat $(REPORTS)/path_classes_routed.rpt
+
 summary: $(RESULTS)/3_place.odb
 	python3 flow/summarize.py $(REPORTS) $(SYNTH_DIR) $(LOGS)/4_place.log | tee $(REPORTS)/summary.txt
 
@@ -180,8 +232,8 @@ equivalence-netlist:
 
 # constraints and taps before routing, by the sign-off tool
 early: $(RESULTS)/3_place.odb
-	test -f signoff/$(DESIGN).toml || { echo "signoff/$(DESIGN).toml is missing"; exit 1; }
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+	test -f signoff/$(CONFIG).toml || { echo "signoff/$(CONFIG).toml is missing"; exit 1; }
+	signoff run signoff/$(CONFIG).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
 # gate-level and reset simulation
 DFT = $(BUILD)/dft
@@ -207,8 +259,8 @@ scan-sim: $(DFT)/placed_sim.v $(SCAN_CHAINS)
 	    +stimulus=$(DFT)/scan/stimulus.hex +response=$(DFT)/scan/response.txt,$(DFT)/scan/sim.log)
 	python3 tests/scan/scan_shift.py compare --out $(DFT)/scan
 
-# known control outputs after each reset, on the RTL and the placed netlist
-RESET_ARGS ?=
+# known control outputs after each reset, on the RTL and the placed netlist, at the grade's period
+RESET_ARGS ?= +core_period_ps=$(CORE_PERIOD_PS)
 
 reset-sim: $(DFT)/placed_sim.v
 	mkdir -p $(DFT)/reset
@@ -261,14 +313,14 @@ check-vt-mix: $(RESULTS)/7_recover.v
 	python3 flow/check_vt_share.py $(RESULTS)/7_recover.v --max-slvt $(SLVT_PERCENT) --min-rvt $(RVT_PERCENT) \
 	    > $(REPORTS)/vt_mix_recovered.rpt; status=$$?; cat $(REPORTS)/vt_mix_recovered.rpt; exit $$status
 
-# activity of the testbench's workload run on the closed netlist; a swap between flavours
-# renames nothing, so the one file serves the closed and the recovered layout
+# activity of the testbench's workload run on the closed netlist at the grade's period; a swap
+# between flavours renames nothing, so the one file serves the closed and the recovered layout
 activity: $(POWER)/workload.saif
 $(POWER)/workload.saif: $(RESULTS)/6_route.odb tests/power/workload_dump.sv tools/activity.mk $(BENCH_FILES)
 	mkdir -p $(POWER)
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(RESULTS)/6_route.v > $(POWER)/closed_sim.v
 	$(call workload_activity,$(POWER),$(BENCH_FILES) $(POWER)/closed_sim.v $(CELL_MODELS) tests/power/workload_dump.sv,\
-	    +test=workload +saif=$@,$(POWER)/workload.log)
+	    +test=workload +period_ns=$(CORE_PERIOD_NS) +saif=$@,$(POWER)/workload.log)
 
 # power of one layout at TT on that activity: $(1) database, $(2) parasitics, $(3) report
 define leakage_report
@@ -297,6 +349,26 @@ recover-checks-selftest: $(RESULTS)/7_recover.v
 	! python3 flow/check_leakage.py $(REPORTS)/leakage_closed.rpt $(BUILD)/selftest/no_activity.rpt \
 	    > $(BUILD)/selftest/no_activity.log 2>&1
 	grep "MISS  recovered: no activity" $(BUILD)/selftest/no_activity.log
+
+# a grade keeps release 1.0's outline and pins: its routed die and pins against 1.0's
+BASE_ROUTED_DEF = $(BASE_BUILD)/results/6_route.def
+$(BASE_ROUTED_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= droute
+
+check-grade-pins: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
+	@test -n "$(GRADE)" || { echo "check-grade-pins is for a speed grade: give GRADE"; exit 1; }
+	python3 flow/check_handoff.py same-pins --reference $(BASE_ROUTED_DEF) --def $(RESULTS)/6_route.def \
+	    > $(REPORTS)/grade_pins.rpt; status=$$?; cat $(REPORTS)/grade_pins.rpt; exit $$status
+
+# it must fail on a pin moved by one track
+check-grade-pins-selftest: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
+	mkdir -p $(BUILD)/selftest
+	awk '$$1 == "-" && $$2 == "apb_clk" { moved = 1 } moved && $$1 == "+" && $$2 == "PLACED" { $$4 += 48; moved = 0 } \
+	    { print }' $(RESULTS)/6_route.def > $(BUILD)/selftest/moved_pin.def
+	! cmp -s $(RESULTS)/6_route.def $(BUILD)/selftest/moved_pin.def
+	! python3 flow/check_handoff.py same-pins --reference $(BASE_ROUTED_DEF) --def $(BUILD)/selftest/moved_pin.def \
+	    > $(BUILD)/selftest/moved_pin.log 2>&1
+	grep "MISS  pins: apb_clk is " $(BUILD)/selftest/moved_pin.log
 
 check-routed-floorplan: $(RESULTS)/6_route.odb
 	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings flow/settings.tcl \
@@ -327,7 +399,7 @@ for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/$(2)$$seed.lo
 $(KLAYOUT_PYTHON) flow/drc_windows.py --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
     --def $(RESULTS)/6_route.def --macro $(MACRO) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
     --keepout $(DIE_WIDTH_MINUS_KEEPOUT) $(DIE_HEIGHT_MINUS_KEEPOUT) $(DIE_WIDTH) $(DIE_HEIGHT) \
-    $(BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) > $(REPORTS)/$(3).rpt; \
+    $(BASE_BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) > $(REPORTS)/$(3).rpt; \
     status=$$?; cat $(REPORTS)/$(3).rpt; exit $$status
 endef
 setting = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
@@ -338,11 +410,11 @@ DIE_WIDTH_MINUS_KEEPOUT = $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - $(c
 DIE_HEIGHT_MINUS_KEEPOUT = $(shell awk 'BEGIN { printf "%.3f", $(DIE_HEIGHT) - $(call setting,keepout_side) }')
 
 drc-seeds: $(RESULTS)/6_route.gds
-	$(call drc_seeds,$(DESIGN),drc_seed,drc_windows)
+	$(call drc_seeds,$(CONFIG),drc_seed,drc_windows)
 
 # the same draws on the recovered layout, whose swaps change the threshold-voltage layers
 drc-seeds-recovered: $(RESULTS)/7_recover.gds
-	$(call drc_seeds,$(DESIGN)_recovered,drc_rec_seed,drc_windows_recovered)
+	$(call drc_seeds,$(CONFIG)_recovered,drc_rec_seed,drc_windows_recovered)
 
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
 CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
@@ -355,20 +427,35 @@ signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOG
     tail -1 $(LOGS)/$(2).log | grep -q "^SIGNOFF PASS"
 endef
 
-signoff: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
+# make signoff signs off release 1.0 and then every speed grade, each in a make of its own
+GRADES = fast
+
+ifeq ($(GRADE),)
+signoff:
 	status=0; \
-	$(call whole_signoff,signoff/$(DESIGN).toml,signoff_closed) || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || { echo "grade $$grade failed"; status=1; }; \
+	done; exit $$status
+else
+signoff: signoff-grade
+CLOSED_CHECKS += check-grade-pins check-grade-pins-selftest
+endif
+
+signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
+	status=0; \
+	$(call whole_signoff,signoff/$(CONFIG).toml,signoff_closed) || status=1; \
 	for check in $(CLOSED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
-	$(call whole_signoff,signoff/$(DESIGN)_recovered.toml,signoff_recovered) || status=1; \
+	$(call whole_signoff,signoff/$(CONFIG)_recovered.toml,signoff_recovered) || status=1; \
 	for check in $(RECOVERED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
 # the release bars on the recovered layout, after make signoff
 release: $(RESULTS)/7_recover.gds
-	signoff run signoff/$(DESIGN)_recovered.toml --release --out $(BUILD)/release
+	signoff run signoff/$(CONFIG)_recovered.toml --release --out $(BUILD)/release
 
 # hand-off views of the final layout
 HANDOFF_STAGE ?= 7_recover
@@ -376,19 +463,21 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_THREADS ?= 4
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/$(DESIGN)_$(corner),.lib .spef .sdc) \
-        $(addprefix $(HANDOFF)/$(DESIGN)_shift_$(corner),.lib .sdc))
-HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl constraints/derates.sdc flow/handoff.tcl
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(VIEW),.gds .lef .v) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF)/$(VIEW)_$(corner),.lib .spef .sdc) \
+        $(addprefix $(HANDOFF)/$(VIEW)_shift_$(corner),.lib .sdc))
+HANDOFF_INPUTS = $(HANDOFF_DB) flow/settings.tcl flow/liberty_files.tcl $(CONSTRAINTS)/derates.sdc $(CONSTRAINTS)/grade.sdc \
+    flow/handoff.tcl
 
-HANDOFF_REPORT = $(HANDOFF)/$(DESIGN)_vt_leakage.rpt
+HANDOFF_REPORT = $(HANDOFF)/$(VIEW)_vt_leakage.rpt
 handoff: $(HANDOFF_VIEWS) handoff-report check-handoff check-handoff-sdc
 
 # the Vt mix of both layouts and the leakage before and after on one workload, which go
 # with the views; each part is an own check's report and fails with it
 handoff-report: check-vt-share check-vt-mix check-leakage
 	mkdir -p $(HANDOFF)
-	{ echo "Vt mix and leakage of $(DESIGN), written by make handoff from the reports of"; \
+	{ echo "Vt mix and leakage of $(DESIGN)$(if $(GRADE), (speed grade $(GRADE)),) at $(CORE_PERIOD_PS) ps, written by make handoff"; \
+	  echo "from the reports of"; \
 	  echo "check-vt-share, check-vt-mix and check-leakage"; echo; \
 	  echo "Vt mix of the closed layout (6_route), cells by flavour"; cat $(REPORTS)/vt_share.rpt; echo; \
 	  echo "Vt mix of the recovered layout ($(HANDOFF_STAGE)), from which the views are made"; \
@@ -396,25 +485,25 @@ handoff-report: check-vt-share check-vt-mix check-leakage
 	  echo "Leakage and power at TT on the workload's activity, closed and recovered"; cat $(REPORTS)/leakage.rpt; \
 	} > $(HANDOFF_REPORT)
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
+$(HANDOFF)/$(VIEW).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(HANDOFF_DB) flow/abstract.tcl
+$(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v &: $(HANDOFF_DB) flow/abstract.tcl
 	mkdir -p $(HANDOFF) $(LOGS)
-	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
+	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(VIEW) $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
 
 # one session for each corner and mode, with that corner's libraries alone; the shift
 # session reads the parasitics that the func session of its corner wrote
 define handoff_session
 mkdir -p $(HANDOFF) $(LOGS)
-env HANDOFF_MODE=$(1) HANDOFF_CORNER=$$(echo $(2) | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
+env HANDOFF_MODE=$(1) HANDOFF_VIEW=$(VIEW) HANDOFF_CORNER=$$(echo $(2) | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
     HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout,flow/handoff.tcl,$(LOGS)/12_handoff_$(1)_$(2).log)
 endef
-$(HANDOFF)/$(DESIGN)_shift_%.lib $(HANDOFF)/$(DESIGN)_shift_%.sdc &: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_INPUTS) \
-        constraints/integration_shift.sdc
+$(HANDOFF)/$(VIEW)_shift_%.lib $(HANDOFF)/$(VIEW)_shift_%.sdc &: $(HANDOFF)/$(VIEW)_%.spef $(HANDOFF_INPUTS) \
+        $(CONSTRAINTS)/integration_shift.sdc
 	$(call handoff_session,shift,$*)
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS) constraints/integration.sdc
+$(HANDOFF)/$(VIEW)_%.lib $(HANDOFF)/$(VIEW)_%.spef $(HANDOFF)/$(VIEW)_%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS)/integration.sdc
 	$(call handoff_session,func,$*)
 
 # views against the routed block: LEF pins against the DEF, and the Liberty's port
@@ -422,12 +511,12 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_%.sd
 HANDOFF_CHECK = $(BUILD)/handoff_check
 HANDOFF_TOLERANCE_PS = 2
 HANDOFF_LIB_DIR ?= $(HANDOFF)
-HANDOFF_LEF ?= $(HANDOFF)/$(DESIGN).lef
+HANDOFF_LEF ?= $(HANDOFF)/$(VIEW).lef
 
 # $(1) flat or model, $(2) the corner, $(3) the mode
 define check_timing_view
 env CHECK_VIEW=$(1) CHECK_MODE=$(3) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) \
-    CHECK_SDC=$(HANDOFF)/$(DESIGN)_$(mode_$(3))$(2).sdc CHECK_LIB=$(HANDOFF_LIB_DIR)/$(DESIGN)_$(mode_$(3))$(2).lib \
+    CHECK_SDC=$(HANDOFF)/$(VIEW)_$(mode_$(3))$(2).sdc CHECK_LIB=$(HANDOFF_LIB_DIR)/$(VIEW)_$(mode_$(3))$(2).lib \
     CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v CHECK_THREADS=$(HANDOFF_THREADS) CHECK_TABLE=$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).txt \
     $(call layout,flow/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).log)
 endef
@@ -436,7 +525,7 @@ mode_shift = shift_
 
 check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
-	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(DESIGN).v --top $(DESIGN) --out $(HANDOFF_CHECK)/wrapper.v
+	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(VIEW).v --top $(DESIGN) --out $(HANDOFF_CHECK)/wrapper.v
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call check_timing_view,flat,$(corner),$(mode)) && \
 	    $(call check_timing_view,model,$(corner),$(mode)) && )) true
 	python3 flow/check_handoff.py compare --lef $(HANDOFF_LEF) --def $(RESULTS)/$(HANDOFF_STAGE).def --top $(DESIGN) \
@@ -447,18 +536,18 @@ check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
 # the views' SDCs against the sign-off constraints of the functional mode: the commands other
 # than the budgets, and each port bit's budget once the measured mean clock arrival is taken off
 # and the same for the shift mode, where the reset pins have budgets
-HANDOFF_SDC_ARGS = --apart derates.sdc --added "set_propagated_clock [all_clocks]" --netlist $(HANDOFF)/$(DESIGN).v \
-    --top $(DESIGN) --corners $(HANDOFF_CORNERS) --tolerance-ps 0.1 --views $(HANDOFF_SDC_DIR)
-HANDOFF_SDC_FUNC = --signoff-sdc constraints/func.sdc --unbudgeted core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode
-HANDOFF_SDC_SHIFT = --signoff-sdc constraints/shift.sdc --unbudgeted core_clk apb_clk scan_en test_mode --view-prefix shift_
-HANDOFF_INTEGRATION_SDC ?= constraints/integration.sdc
+HANDOFF_SDC_ARGS = --apart derates.sdc --added "set_propagated_clock [all_clocks]" --netlist $(HANDOFF)/$(VIEW).v \
+    --top $(DESIGN) --view $(VIEW) --corners $(HANDOFF_CORNERS) --tolerance-ps 0.1 --views $(HANDOFF_SDC_DIR)
+HANDOFF_SDC_FUNC = --signoff-sdc $(CONSTRAINTS)/func.sdc --unbudgeted core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode
+HANDOFF_SDC_SHIFT = --signoff-sdc $(CONSTRAINTS)/shift.sdc --unbudgeted core_clk apb_clk scan_en test_mode --view-prefix shift_
+HANDOFF_INTEGRATION_SDC ?= $(CONSTRAINTS)/integration.sdc
 HANDOFF_SDC_DIR ?= $(HANDOFF)
 HANDOFF_SDC_CHECK ?= $(BUILD)/handoff_sdc_check
-check-handoff-sdc: $(HANDOFF_VIEWS) flow/check_handoff.py $(wildcard constraints/*.sdc)
+check-handoff-sdc: $(HANDOFF_VIEWS) flow/check_handoff.py $(wildcard $(CONSTRAINTS)/*.sdc)
 	mkdir -p $(HANDOFF_SDC_CHECK)
 	python3 flow/check_handoff.py sdc $(HANDOFF_SDC_ARGS) $(HANDOFF_SDC_FUNC) --integration $(HANDOFF_INTEGRATION_SDC) \
 	    > $(HANDOFF_SDC_CHECK)/func.rpt; status=$$?; cat $(HANDOFF_SDC_CHECK)/func.rpt; \
-	python3 flow/check_handoff.py sdc $(HANDOFF_SDC_ARGS) $(HANDOFF_SDC_SHIFT) --integration constraints/integration_shift.sdc \
+	python3 flow/check_handoff.py sdc $(HANDOFF_SDC_ARGS) $(HANDOFF_SDC_SHIFT) --integration $(CONSTRAINTS)/integration_shift.sdc \
 	    > $(HANDOFF_SDC_CHECK)/shift.rpt || status=1; cat $(HANDOFF_SDC_CHECK)/shift.rpt; exit $$status
 
 # it must fail on a changed uncertainty in the integration SDC, on an egress budget 10 ps
@@ -466,16 +555,17 @@ check-handoff-sdc: $(HANDOFF_VIEWS) flow/check_handoff.py $(wildcard constraints
 HANDOFF_SDC_SELFTEST = $(BUILD)/selftest/handoff_sdc
 check-handoff-sdc-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_SDC_SELFTEST) && mkdir -p $(HANDOFF_SDC_SELFTEST)/views
-	cp $(HANDOFF)/$(DESIGN)_*.sdc $(HANDOFF)/clocks_*.rpt $(HANDOFF_SDC_SELFTEST)/views
-	grep -v '^set_input_delay -clock apb_clk -min .* \[get_ports {apb_rst_n}\]' $(HANDOFF)/$(DESIGN)_shift_ss.sdc \
-	    > $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_shift_ss.sdc
-	! cmp -s $(HANDOFF)/$(DESIGN)_shift_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_shift_ss.sdc
-	sed 's/^set_clock_uncertainty -setup 25 /set_clock_uncertainty -setup 20 /' constraints/integration.sdc \
+	cp $(HANDOFF)/$(VIEW)_*.sdc $(HANDOFF)/clocks_*.rpt $(HANDOFF_SDC_SELFTEST)/views
+	grep -v '^set_input_delay -clock apb_clk -min .* \[get_ports {apb_rst_n}\]' $(HANDOFF)/$(VIEW)_shift_ss.sdc \
+	    > $(HANDOFF_SDC_SELFTEST)/views/$(VIEW)_shift_ss.sdc
+	! cmp -s $(HANDOFF)/$(VIEW)_shift_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(VIEW)_shift_ss.sdc
+	sed 's/^set_clock_uncertainty -setup 25 /set_clock_uncertainty -setup 20 /' $(CONSTRAINTS)/integration.sdc \
 	    > $(HANDOFF_SDC_SELFTEST)/integration.sdc
-	! cmp -s constraints/integration.sdc $(HANDOFF_SDC_SELFTEST)/integration.sdc
+	cp $(CONSTRAINTS)/grade.sdc $(HANDOFF_SDC_SELFTEST)/grade.sdc
+	! cmp -s $(CONSTRAINTS)/integration.sdc $(HANDOFF_SDC_SELFTEST)/integration.sdc
 	awk '$$1 == "set_output_delay" && $$4 == "-max" && /egr_axis_tdata/ { $$5 = sprintf("%.1f", $$5 + 10) } { print }' \
-	    $(HANDOFF)/$(DESIGN)_ss.sdc > $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_ss.sdc
-	! cmp -s $(HANDOFF)/$(DESIGN)_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(DESIGN)_ss.sdc
+	    $(HANDOFF)/$(VIEW)_ss.sdc > $(HANDOFF_SDC_SELFTEST)/views/$(VIEW)_ss.sdc
+	! cmp -s $(HANDOFF)/$(VIEW)_ss.sdc $(HANDOFF_SDC_SELFTEST)/views/$(VIEW)_ss.sdc
 	! $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_INTEGRATION_SDC=$(HANDOFF_SDC_SELFTEST)/integration.sdc \
 	    HANDOFF_SDC_DIR=$(HANDOFF_SDC_SELFTEST)/views HANDOFF_SDC_CHECK=$(HANDOFF_SDC_SELFTEST)/check > $(HANDOFF_SDC_SELFTEST)/check.log 2>&1
 	grep "MISS  sdc: 'set_clock_uncertainty -setup 20 \[all_clocks\]' stands 1 times" $(HANDOFF_SDC_SELFTEST)/check.log
@@ -489,13 +579,13 @@ HANDOFF_SELFTEST = $(BUILD)/selftest/handoff
 check-handoff-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/views
 	awk '/PIN apb_clk/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); \
-	    $$4 = sprintf("%.3f", $$4 + 0.048); moved = 0 } { print }' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
-	! cmp -s $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SELFTEST)/views/$(DESIGN).lef
-	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF)/$(DESIGN)_tt.lib $(HANDOFF)/$(DESIGN)_shift_ss.lib \
-	    $(HANDOFF)/$(DESIGN)_shift_tt.lib $(HANDOFF_SELFTEST)/views
-	cp $(HANDOFF)/$(DESIGN)_ss.lib $(HANDOFF_SELFTEST)/views/$(DESIGN)_ff.lib
-	cp $(HANDOFF)/$(DESIGN)_ff.lib $(HANDOFF_SELFTEST)/views/$(DESIGN)_shift_ff.lib
-	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_SELFTEST)/views/$(DESIGN).lef \
+	    $$4 = sprintf("%.3f", $$4 + 0.048); moved = 0 } { print }' $(HANDOFF)/$(VIEW).lef > $(HANDOFF_SELFTEST)/views/$(VIEW).lef
+	! cmp -s $(HANDOFF)/$(VIEW).lef $(HANDOFF_SELFTEST)/views/$(VIEW).lef
+	cp $(HANDOFF)/$(VIEW)_ss.lib $(HANDOFF)/$(VIEW)_tt.lib $(HANDOFF)/$(VIEW)_shift_ss.lib \
+	    $(HANDOFF)/$(VIEW)_shift_tt.lib $(HANDOFF_SELFTEST)/views
+	cp $(HANDOFF)/$(VIEW)_ss.lib $(HANDOFF_SELFTEST)/views/$(VIEW)_ff.lib
+	cp $(HANDOFF)/$(VIEW)_ff.lib $(HANDOFF_SELFTEST)/views/$(VIEW)_shift_ff.lib
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_SELFTEST)/views/$(VIEW).lef \
 	    HANDOFF_LIB_DIR=$(HANDOFF_SELFTEST)/views HANDOFF_CHECK=$(HANDOFF_SELFTEST)/check > $(HANDOFF_SELFTEST)/check.log 2>&1
 	grep "MISS  lef: pin apb_clk shapes differ" $(HANDOFF_SELFTEST)/check.log
 	grep -m 1 "MISS  timing ff: .* early clock-to-output" $(HANDOFF_SELFTEST)/check.log

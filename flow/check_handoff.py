@@ -201,6 +201,36 @@ def compare(args):
     sys.exit(1 if misses else 0)
 
 
+def compare_layout_pins(args):
+    """Die, pin names, directions, layers and shapes of one layout against another's."""
+    misses = []
+    units, die, expected = def_pins(args.reference)
+    found_units, found_die, found = def_pins(args.def_file)
+    passed = 0
+    if (found_units, found_die) != (units, die):
+        misses.append(f"MISS  outline: die {found_die} at {found_units} units a micron, {die} at {units} in the reference")
+    else:
+        passed += 1
+    for name in sorted(set(expected) - set(found)):
+        misses.append(f"MISS  pins: {name} of the reference is missing")
+    for name in sorted(set(found) - set(expected)):
+        misses.append(f"MISS  pins: {name} is not in the reference")
+    for name in sorted(set(expected) & set(found)):
+        if expected[name] != found[name]:
+            extra = sorted(found[name][1] - expected[name][1])[:2]
+            lost = sorted(expected[name][1] - found[name][1])[:2]
+            misses.append(f"MISS  pins: {name} is {found[name][0]} with {extra} where the reference is "
+                          f"{expected[name][0]} with {lost}")
+        else:
+            passed += 1
+    for line in misses:
+        print(line)
+    shapes = sum(len(shapes) for _, shapes in expected.values())
+    print(f"same-pins: {passed} passed, {len(misses)} missed ({len(expected)} pins and {shapes} shapes of "
+          f"{args.reference}, and the die, against {args.def_file})")
+    sys.exit(1 if misses else 0)
+
+
 # --- the integration SDCs against the sign-off constraints ---
 
 def tcl_words(command):
@@ -413,7 +443,14 @@ def compare_sdc_files(args):
     missing = set(args.apart) - set(signoff.read_apart)
     if missing:
         misses.append(f"MISS  sdc: {', '.join(sorted(missing))} not sourced by {args.signoff_sdc}")
-    integration = [" ".join(tcl_words(command)) for _, command in sdc_commands(args.integration)]
+    # The integration SDC sources its grade's figures and writes them as variables, which are
+    # read as the sign-off constraints' are; it holds no budget and sources nothing else.
+    integration_reader = SignoffConstraints(args.integration, bits, [])
+    integration = integration_reader.static
+    if integration_reader.budgets:
+        misses.append(f"MISS  sdc: {args.integration} holds port budgets, which only the views may add")
+    if integration_reader.sourced:
+        misses.append(f"MISS  sdc: {args.integration} sources {', '.join(integration_reader.sourced)}")
     expected = list(signoff.static)
     for command in args.added:
         expected.append(command)
@@ -436,7 +473,7 @@ def compare_sdc_files(args):
             if bit not in unbudgeted and (bit, direction, side) not in signoff.budgets:
                 misses.append(f"MISS  sdc: {direction} {bit} has no -{side} budget in the sign-off constraints")
     for corner in args.corners:
-        view = f"{args.views}/{args.top}_{args.view_prefix}{corner}.sdc"
+        view = f"{args.views}/{args.view or args.top}_{args.view_prefix}{corner}.sdc"
         try:
             static, budgets, means = view_budgets(view, bits)
             measured = report_means(f"{args.views}/clocks_{args.view_prefix}{corner}.rpt")
@@ -505,12 +542,18 @@ def main():
     sdc.add_argument("--netlist", required=True)
     sdc.add_argument("--top", required=True)
     sdc.add_argument("--views", required=True)
+    sdc.add_argument("--view", help="the views' name ahead of the mode and corner; default the top's")
     sdc.add_argument("--corners", nargs="+", required=True)
     sdc.add_argument("--view-prefix", default="", help="before the corner in the views' names: shift_ for the shift mode")
     sdc.add_argument("--tolerance-ps", type=float, required=True)
+    pins = commands.add_parser("same-pins", help="a layout's die and pins against a reference layout's")
+    pins.add_argument("--reference", required=True, help="the reference DEF")
+    pins.add_argument("--def", dest="def_file", required=True)
     args = parser.parse_args()
     if args.command == "wrapper":
         write_wrapper(args)
+    elif args.command == "same-pins":
+        compare_layout_pins(args)
     elif args.command == "sdc":
         compare_sdc(args)
     else:

@@ -231,6 +231,31 @@ dict for {inst clock} $macro_clocks {
 # before the mean register latency.
 set port_clock_advance 15
 set port_group_size 24
+
+# A group cut from a one-axis sort can span the die where its registers lie in a wide band:
+# in the 1.2 GHz grade, 24 ingest registers 145 um apart read 74 ps of clock slew at SS on
+# one buffer. Where port_group_span is set, a group wider or taller than that many microns
+# is halved along its longer side until it fits.
+proc split_wide_groups {groups span dbu} {
+    set result {}
+    foreach flops $groups {
+        set xs [lmap inst $flops { lindex [$inst getLocation] 0 }]
+        set ys [lmap inst $flops { lindex [$inst getLocation] 1 }]
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {[llength $flops] < 2 || max($width, $height) <= $span} {
+            lappend result $flops
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set flops [lsort -command [list apply {{axis a b} {
+            expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+        }} $axis] $flops]
+        set half [expr {[llength $flops] / 2}]
+        lappend result {*}[split_wide_groups [list [lrange $flops 0 $half-1] [lrange $flops $half end]] $span $dbu]
+    }
+    return $result
+}
 set port_skip [concat $clock_ports $case_ports {scan_in* *_rst_n}]
 set port_flops {}
 foreach inst [$block getInsts] {
@@ -265,10 +290,16 @@ dict for {root members} $port_flops {
         expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
     }} $axis] $members]
     set group_count [expr {int(ceil([llength $members] / double($port_group_size)))}]
+    set groups {}
     for {set group 0} {$group < $group_count} {incr group} {
         set from [expr {$group * [llength $members] / $group_count}]
         set to [expr {($group + 1) * [llength $members] / $group_count - 1}]
-        set flops [lrange $members $from $to]
+        lappend groups [lrange $members $from $to]
+    }
+    if {$port_group_span > 0} {
+        set groups [split_wide_groups $groups $port_group_span $dbu]
+    }
+    foreach flops $groups {
         set x [expr {round([tcl::mathop::+ {*}[lmap inst $flops { lindex [$inst getLocation] 0 }]] / double([llength $flops]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap inst $flops { lindex [$inst getLocation] 1 }]] / double([llength $flops]))}]
         set name port_clock_$group_index

@@ -4,16 +4,20 @@ source $flow_dir/liberty_files.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set constraints_dir [file dirname $::env(SDC_FILE)]
+# the speed grade's period and port budgets
+source $constraints_dir/grade.sdc
+# views are named after the grade, so that one grade's cannot be taken for another's
+set view $::env(HANDOFF_VIEW)
 # func views, or shift views for the chip's scan: scan_en and test_mode high, both clocks
 # at 10 ns and the reset pins synchronous inputs
 set mode $::env(HANDOFF_MODE)
-set spef $handoff_dir/${design}_[string tolower $corner].spef
+set spef $handoff_dir/${view}_[string tolower $corner].spef
 if {$mode eq "func"} {
-    set name ${design}_[string tolower $corner]
+    set name ${view}_[string tolower $corner]
     set integration_sdc $constraints_dir/integration.sdc
     set clock_report $handoff_dir/clocks_[string tolower $corner].rpt
 } elseif {$mode eq "shift"} {
-    set name ${design}_shift_[string tolower $corner]
+    set name ${view}_shift_[string tolower $corner]
     set integration_sdc $constraints_dir/integration_shift.sdc
     set clock_report $handoff_dir/clocks_shift_[string tolower $corner].rpt
 } else {
@@ -85,39 +89,48 @@ foreach clock {core_clk apb_clk} {
 close $report
 
 # port budgets
-# They must follow constraints/interfaces.sdc and, in shift mode, the reset budgets of
-# constraints/shift.sdc, which count them from the registers' mean clock arrival through
+# They must follow constraints/interfaces.sdc with the grade's budgets and, in shift mode,
+# the reset budgets of constraints/shift.sdc, which count them from the registers' mean clock arrival through
 # at_mean_arrival. Here the measured means go in as numbers, the late one where the timer
 # takes a late clock arrival and the early one elsewhere. make check-handoff-sdc compares
 # the written budgets with those files.
 set budgets {
-    core_clk ingest input {ing_axis_tdata* ing_axis_tuser* ing_axis_tlast ing_axis_tvalid} 450 0
-    core_clk ingest output {ing_axis_tready} 450 0
-    core_clk egress output {egr_axis_tdata* egr_axis_tuser* egr_axis_tlast egr_axis_tvalid} 400 0
-    core_clk egress input {egr_axis_tready} 400 0
-    core_clk {soft-read request} output {sreq_data* sreq_valid} 350 0
-    core_clk {soft-read request} input {sreq_ready} 350 0
+    core_clk ingest input {ing_axis_tdata* ing_axis_tuser* ing_axis_tlast ing_axis_tvalid} $ingest_budget 0
+    core_clk ingest output {ing_axis_tready} $ingest_budget 0
+    core_clk egress output {egr_axis_tdata* egr_axis_tuser* egr_axis_tlast egr_axis_tvalid} $egress_budget 0
+    core_clk egress input {egr_axis_tready} $egress_budget 0
+    core_clk {soft-read request} output {sreq_data* sreq_valid} $request_budget 0
+    core_clk {soft-read request} input {sreq_ready} $request_budget 0
     core_clk scan input {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-                         scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} 350 0
+                         scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]} $request_budget 0
     core_clk scan output {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
-                          scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]} 350 0
+                          scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]} $request_budget 0
     apb_clk APB input {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} 2000 0
     apb_clk APB output {apb_prdata* apb_pready apb_pslverr} 2000 0
     apb_clk scan input {scan_in[15]} 2000 0
     apb_clk scan output {scan_out[15]} 2000 0
 }
+set budgets [subst -nocommands -nobackslashes $budgets]
 if {$mode eq "shift"} {
     lappend budgets core_clk {core reset} input {core_rst_n} 2000 0 apb_clk {APB reset} input {apb_rst_n} 2000 0
 }
 
-# The committed part is copied up to its note on the budgets, which this file replaces.
+# The committed part is copied up to its note on the budgets, which this file replaces, with
+# the grade's figures written in for its variables and without the source of grade.sdc.
 set source_sdc [open $integration_sdc]
 set static_part [read $source_sdc]
 close $source_sdc
 set static_part [string trimright [string range $static_part 0 [string first "# port budgets" $static_part]-1]]
+set grade_source "source \[file join \[file dirname \[info script\]\] grade.sdc\]\n"
+if {[string first $grade_source $static_part] != 0} {
+    error "handoff: $integration_sdc does not start with the source of grade.sdc"
+}
+set static_part [string trimleft [string range $static_part [string length $grade_source] end]]
+set static_part [subst -nocommands -nobackslashes $static_part]
 set sdc [open $stem.sdc w]
-puts $sdc "# Written by flow/handoff.tcl from constraints/[file tail $integration_sdc] and the layout"
+puts $sdc "# Written by flow/handoff.tcl from [file tail $integration_sdc] of $constraints_dir and the layout"
 puts $sdc "# [file tail $::env(HANDOFF_DB)] at $corner, whose clock arrivals the port delays include."
+puts $sdc "# Speed grade: core_clk period $core_period ps."
 puts $sdc ""
 puts $sdc $static_part
 puts $sdc ""

@@ -69,5 +69,43 @@ foreach {name clock options} $classes {
     set used [expr {$clock eq "-" ? "-" : [format %.1f [expr {[get_property [get_clocks $clock] period] - $slack}]]}]
     puts $out [format "%-32s %9.1f %9s %9d  %s -> %s" $name $slack $used [llength $failing] $start $end]
 }
+
+# the flip loop's cells: each cell that drives a pin of the worst path into each flip
+# register, after the launching register, by threshold flavour and drive
+set loop_cells {}
+foreach path_end [find_timing_paths -to $flip_data -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set started 0
+    # the pins run from the endpoint back to the clock source
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {!$started && [regexp {^S?DFF|^SDFH} [get_property $cell ref_name]]} {
+            set started 1
+            continue
+        }
+        if {$started} {
+            dict set loop_cells [get_full_name $cell] [get_property $cell ref_name]
+        }
+    }
+}
+if {![dict size $loop_cells]} {
+    error "path_classes: no cell on the flip loop's paths"
+}
+set flavours {}
+set drives {}
+dict for {cell master} $loop_cells {
+    regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+    dict incr flavours [dict get {R RVT L LVT SL SLVT} $flavour]
+    regexp {x(\d+p?\d*)[a-z]*_ASAP7} $master -> drive
+    dict incr drives "x$drive"
+}
+set total [dict size $loop_cells]
+puts $out ""
+puts $out [format "flip loop: %d cells drive the worst paths into the %d flip registers" $total [llength $flip_data]]
+foreach flavour {SLVT LVT RVT} {
+    set count [expr {[dict exists $flavours $flavour] ? [dict get $flavours $flavour] : 0}]
+    puts $out [format "  %-5s %5d  %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+puts $out "  drives: [lsort -dictionary -index 0 -stride 2 $drives]"
 close $out
 puts "path_classes: wrote $::env(CLASS_REPORT)"

@@ -81,6 +81,9 @@ set sram_clock_gap 1.08
 set sram_clock_advance 40
 set sram_wire_delay 1.5
 set sram_clock_tries 6
+# widest group of port registers on one clock buffer, in um; 0 keeps the groups of a
+# one-axis sort as they are
+set port_group_span 0
 
 # global route
 set case_ports {scan_en test_mode}
@@ -89,3 +92,10 @@ set groute_adjustments {M2-M3 0.3 M4 0.15 M5 0.12 M6 0.15 M7 0.12}
 
 # detailed route and fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# speed grades
+# A grade other than release 1.0 sets the few figures that differ in its own
+# flow/grade_NAME.tcl, read last; make passes the grade's name as FLOW_GRADE.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_decoder.common.toml"
+include = "signoff/ldpc_decoder.grade.toml"
 
 # the closed layout
 [files]

@@ -7,10 +7,18 @@ module reset_tb;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
 
-  // func periods, both clocks starting low
+  // func periods, both clocks starting low; the core period follows the speed grade
+  // (+core_period_ps, release 1.0's 889 ps when not given), high for its longer half
+  function automatic int given_core_period_ps();
+    int value = 889;
+    void'($value$plusargs("core_period_ps=%d", value));
+    return value;
+  endfunction
+  int core_period_ps = given_core_period_ps();
+
   always begin
-    #445 core_clk = 1'b1;
-    #444 core_clk = 1'b0;
+    #(core_period_ps - core_period_ps / 2) core_clk = 1'b1;
+    #(core_period_ps / 2) core_clk = 1'b0;
   end
 
   always #2500 apb_clk = ~apb_clk;
@@ -105,7 +113,7 @@ module reset_tb;
   end
 
   int core_reset_cycles = 4;
-  int joint_core_reset_cycles = 23;
+  int joint_core_reset_cycles;
   int apb_reset_cycles = 4;
   int check_cycles = 400;
 
@@ -124,16 +132,18 @@ module reset_tb;
   endtask
 
   // both resets from x, then each alone
-  // held together, the core reset must outlast the register file's third edge (20 ns)
+  // held together, the core reset must outlast the register file's third edge (20 ns),
+  // so by default it lasts the apb reset's time in whole core periods (23 at 889 ps)
   // a reset is asserted and released at falling edges, so it is low for exactly the
   // given number of periods and rising edges
   initial begin
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
-    void'($value$plusargs("joint_core_reset_cycles=%d", joint_core_reset_cycles));
     void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
+    if (!$value$plusargs("joint_core_reset_cycles=%d", joint_core_reset_cycles))
+      joint_core_reset_cycles = (apb_reset_cycles * 5000 + core_period_ps - 1) / core_period_ps;
     void'($value$plusargs("check_cycles=%d", check_cycles));
-    $display("reset_tb: core reset %0d cycles (%0d with the apb reset), apb reset %0d cycles, %0d cycles checked after each",
-             core_reset_cycles, joint_core_reset_cycles, apb_reset_cycles, check_cycles);
+    $display("reset_tb: core period %0d ps, core reset %0d cycles (%0d with the apb reset), apb reset %0d cycles, %0d cycles checked after each",
+             core_period_ps, core_reset_cycles, joint_core_reset_cycles, apb_reset_cycles, check_cycles);
 
     fork
       begin

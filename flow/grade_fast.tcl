@@ -1,0 +1,6 @@
+# flow settings of the 1.2 GHz grade that differ from release 1.0's, read last by
+# flow/settings.tcl
+
+# The grade's placement spreads the ingest registers over a band 145 um wide, and one
+# group of 24 on one buffer read 74 ps of clock slew at SS after routing (limit 60 ps).
+set port_group_span 60

@@ -1,0 +1,7 @@
+include = "signoff/ldpc_decoder_fast.grade.toml"
+
+# the closed layout of the 1.2 GHz grade, from release 1.0's synthesized netlist
+[files]
+synth = "build/synth/ldpc_decoder.v"
+def = "build/fast/results/6_route.def"
+gds = "build/fast/results/6_route.gds"
