@@ -279,13 +279,27 @@ proc worst_slacks {} {
     return $slacks
 }
 
+# pins over a slew, capacitance or fanout limit, each with its worst slack
 proc limit_violators {} {
-    set pins {}
+    set pins [dict create]
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes [get_scenes]]
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} { dict set pins $pin $slack }
+        }
     }
-    return [lsort -unique $pins]
+    return $pins
+}
+
+# Sign-off extracts the layout again, and read 323.5 ps on a pin of the 1.2 GHz grade's
+# recovered layout where this stage's own extraction had it under the cells' 320 ps.
+# Where recover_max_transition is set, every pin is held to that tighter slew in each mode.
+if {$recover_max_transition > 0} {
+    foreach mode $timing_modes {
+        set_mode $mode
+        set_max_transition $recover_max_transition [current_design]
+    }
+    set_mode [lindex $timing_modes 0]
 }
 
 # Endpoints already short of their kept-back slack on the closed layout may not lose more.
@@ -408,9 +422,10 @@ proc take_back {all} {
         }
     }
     # A limit seen at a pin is set by the drivers of its net and, through their input slew,
-    # by the cells one net further back.
-    foreach pin [limit_violators] {
-        if {$pin in $::start_violators} continue
+    # by the cells one net further back. A pin over its limit on the closed layout may not
+    # get worse.
+    dict for {pin slack} [limit_violators] {
+        if {[dict exists $::start_violators $pin] && $slack >= [dict get $::start_violators $pin] - 0.001} continue
         incr failures
         set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]]]]
         set names {}
@@ -591,8 +606,8 @@ dict for {reason count} $skipped {
     puts $log [format "skipped %-16s %7d" $reason $count]
 }
 set new_violators 0
-foreach pin [limit_violators] {
-    if {$pin ni $start_violators} { incr new_violators }
+dict for {pin slack} [limit_violators] {
+    if {![dict exists $start_violators $pin]} { incr new_violators }
 }
 puts $log "new limit violations: $new_violators"
 close $log

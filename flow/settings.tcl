@@ -93,6 +93,10 @@ set groute_adjustments {M2-M3 0.3 M4 0.15 M5 0.12 M6 0.15 M7 0.12}
 # detailed route and fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# leakage recovery
+# a tighter slew limit in ps that the recovery holds every pin to, or 0 for the cells' own
+set recover_max_transition 0
+
 # speed grades
 # A grade other than release 1.0 sets the few figures that differ in its own
 # flow/grade_NAME.tcl, read last; make passes the grade's name as FLOW_GRADE.
