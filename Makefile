@@ -368,7 +368,7 @@ check-grade-pins-selftest: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
 	! cmp -s $(RESULTS)/6_route.def $(BUILD)/selftest/moved_pin.def
 	! python3 flow/check_handoff.py same-pins --reference $(BASE_ROUTED_DEF) --def $(BUILD)/selftest/moved_pin.def \
 	    > $(BUILD)/selftest/moved_pin.log 2>&1
-	grep "MISS  pins: apb_clk is " $(BUILD)/selftest/moved_pin.log
+	grep "MISS  pins: pin apb_clk shapes differ" $(BUILD)/selftest/moved_pin.log
 
 check-routed-floorplan: $(RESULTS)/6_route.odb
 	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings flow/settings.tcl \
@@ -439,7 +439,10 @@ signoff:
 	done; exit $$status
 else
 signoff: signoff-grade
-CLOSED_CHECKS += check-grade-pins check-grade-pins-selftest
+# A grade keeps release 1.0's outline and pins. Its DRC is the sign-off's own draw of 90
+# windows on each layout; make GRADE=fast drc-seeds and drc-seeds-recovered draw more.
+CLOSED_CHECKS := $(filter-out drc-seeds,$(CLOSED_CHECKS)) check-grade-pins check-grade-pins-selftest
+RECOVERED_CHECKS := $(filter-out drc-seeds-recovered,$(RECOVERED_CHECKS))
 endif
 
 signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds

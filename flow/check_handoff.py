@@ -116,6 +116,27 @@ def lef_pins(path, top, units):
     return size, pins
 
 
+def compare_pin_sets(expected, found, label, expected_side, found_side, misses):
+    """Pin names, directions and shapes found against those expected; returns the pins that agree."""
+    passed = 0
+    for name in sorted(set(expected) - set(found)):
+        misses.append(f"MISS  {label}: pin {name} of the {expected_side} is missing")
+    for name in sorted(set(found) - set(expected)):
+        misses.append(f"MISS  {label}: pin {name} is not in the {expected_side}")
+    for name in sorted(set(expected) & set(found)):
+        expected_direction, expected_shapes = expected[name]
+        found_direction, found_shapes = found[name]
+        if expected_direction != found_direction:
+            misses.append(f"MISS  {label}: pin {name} is {found_direction}, {expected_direction} in the {expected_side}")
+        elif expected_shapes != found_shapes:
+            extra = sorted(found_shapes - expected_shapes)[:2]
+            lost = sorted(expected_shapes - found_shapes)[:2]
+            misses.append(f"MISS  {label}: pin {name} shapes differ, {found_side} only {extra}, {expected_side} only {lost}")
+        else:
+            passed += 1
+    return passed
+
+
 def compare_pins(args, misses):
     units, die, expected = def_pins(args.def_file)
     size, found = lef_pins(args.lef, args.top, units)
@@ -124,21 +145,7 @@ def compare_pins(args, misses):
         misses.append(f"MISS  lef: size {size} against the DEF's die {die}")
     else:
         passed += 1
-    for name in sorted(set(expected) - set(found)):
-        misses.append(f"MISS  lef: pin {name} of the DEF is missing")
-    for name in sorted(set(found) - set(expected)):
-        misses.append(f"MISS  lef: pin {name} is not in the DEF")
-    for name in sorted(set(expected) & set(found)):
-        def_direction, def_shapes = expected[name]
-        lef_direction, lef_shapes = found[name]
-        if def_direction != lef_direction:
-            misses.append(f"MISS  lef: pin {name} is {lef_direction}, {def_direction} in the DEF")
-        elif def_shapes != lef_shapes:
-            extra = sorted(lef_shapes - def_shapes)[:2]
-            lost = sorted(def_shapes - lef_shapes)[:2]
-            misses.append(f"MISS  lef: pin {name} shapes differ, LEF only {extra}, DEF only {lost}")
-        else:
-            passed += 1
+    passed += compare_pin_sets(expected, found, "lef", "DEF", "LEF", misses)
     shapes = sum(len(shapes) for _, shapes in expected.values())
     print(f"lef: {passed} of {len(expected) + 1} items agree with the DEF ({len(expected)} pins, {shapes} shapes, and the size)")
     return passed
@@ -211,18 +218,7 @@ def compare_layout_pins(args):
         misses.append(f"MISS  outline: die {found_die} at {found_units} units a micron, {die} at {units} in the reference")
     else:
         passed += 1
-    for name in sorted(set(expected) - set(found)):
-        misses.append(f"MISS  pins: {name} of the reference is missing")
-    for name in sorted(set(found) - set(expected)):
-        misses.append(f"MISS  pins: {name} is not in the reference")
-    for name in sorted(set(expected) & set(found)):
-        if expected[name] != found[name]:
-            extra = sorted(found[name][1] - expected[name][1])[:2]
-            lost = sorted(expected[name][1] - found[name][1])[:2]
-            misses.append(f"MISS  pins: {name} is {found[name][0]} with {extra} where the reference is "
-                          f"{expected[name][0]} with {lost}")
-        else:
-            passed += 1
+    passed += compare_pin_sets(expected, found, "pins", "reference", "layout", misses)
     for line in misses:
         print(line)
     shapes = sum(len(shapes) for _, shapes in expected.values())
