@@ -14,6 +14,36 @@ ldpc_decoder,setup_slack_ns,0.043275
 ldpc_decoder,synth_cells,54842
 ldpc_decoder,timed_endpoints,41568
 ldpc_decoder,wire_length_um,881259
+ldpc_decoder_fast,bench_cycles,656
+ldpc_decoder_fast,bench_throughput_mbps,26235
+ldpc_decoder_fast,cell_area_um2,9162.74
+ldpc_decoder_fast,core_area_um2,44910
+ldpc_decoder_fast,die_area_um2,44910
+ldpc_decoder_fast,excepted_endpoints,864
+ldpc_decoder_fast,exceptions,10
+ldpc_decoder_fast,hold_slack_ns,0.010405
+ldpc_decoder_fast,max_delays_ns,0.833
+ldpc_decoder_fast,period_ns,0.833
+ldpc_decoder_fast,power_mw,77.4143
+ldpc_decoder_fast,setup_slack_ns,0.040271
+ldpc_decoder_fast,synth_cells,54842
+ldpc_decoder_fast,timed_endpoints,41568
+ldpc_decoder_fast,wire_length_um,857502
+ldpc_decoder_fast_recovered,bench_cycles,656
+ldpc_decoder_fast_recovered,bench_throughput_mbps,26235
+ldpc_decoder_fast_recovered,cell_area_um2,9162.74
+ldpc_decoder_fast_recovered,core_area_um2,44910
+ldpc_decoder_fast_recovered,die_area_um2,44910
+ldpc_decoder_fast_recovered,excepted_endpoints,864
+ldpc_decoder_fast_recovered,exceptions,10
+ldpc_decoder_fast_recovered,hold_slack_ns,0.010412
+ldpc_decoder_fast_recovered,max_delays_ns,0.833
+ldpc_decoder_fast_recovered,period_ns,0.833
+ldpc_decoder_fast_recovered,power_mw,77.216
+ldpc_decoder_fast_recovered,setup_slack_ns,0.018998
+ldpc_decoder_fast_recovered,synth_cells,54842
+ldpc_decoder_fast_recovered,timed_endpoints,41568
+ldpc_decoder_fast_recovered,wire_length_um,857502
 ldpc_decoder_recovered,bench_cycles,656
 ldpc_decoder_recovered,bench_throughput_mbps,24582
 ldpc_decoder_recovered,cell_area_um2,9160.29
