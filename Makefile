@@ -556,6 +556,7 @@ check-handoff-sdc: $(HANDOFF_VIEWS) flow/check_handoff.py $(wildcard $(CONSTRAIN
 # it must fail on a changed uncertainty in the integration SDC, on an egress budget 10 ps
 # off in the slow view, and on a reset budget left out of the slow shift view
 HANDOFF_SDC_SELFTEST = $(BUILD)/selftest/handoff_sdc
+EGRESS_BUDGET_OFF = $(shell awk 'BEGIN { printf "%.1f", $(call grade_figure,egress_budget) + 10 }')
 check-handoff-sdc-selftest: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_SDC_SELFTEST) && mkdir -p $(HANDOFF_SDC_SELFTEST)/views
 	cp $(HANDOFF)/$(VIEW)_*.sdc $(HANDOFF)/clocks_*.rpt $(HANDOFF_SDC_SELFTEST)/views
@@ -572,7 +573,7 @@ check-handoff-sdc-selftest: $(HANDOFF_VIEWS)
 	! $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_INTEGRATION_SDC=$(HANDOFF_SDC_SELFTEST)/integration.sdc \
 	    HANDOFF_SDC_DIR=$(HANDOFF_SDC_SELFTEST)/views HANDOFF_SDC_CHECK=$(HANDOFF_SDC_SELFTEST)/check > $(HANDOFF_SDC_SELFTEST)/check.log 2>&1
 	grep "MISS  sdc: 'set_clock_uncertainty -setup 20 \[all_clocks\]' stands 1 times" $(HANDOFF_SDC_SELFTEST)/check.log
-	grep "MISS  sdc ss: egr_axis_tdata\[0\] output -max budget 410.0 ps" $(HANDOFF_SDC_SELFTEST)/check.log
+	grep "MISS  sdc ss: egr_axis_tdata\[0\] output -max budget $(EGRESS_BUDGET_OFF) ps" $(HANDOFF_SDC_SELFTEST)/check.log
 	grep "MISS  sdc shift_ss: apb_rst_n input -min budget None in the view" $(HANDOFF_SDC_SELFTEST)/check.log
 	grep "check_handoff sdc:" $(HANDOFF_SDC_SELFTEST)/check.log
 
