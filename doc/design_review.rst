@@ -6,7 +6,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits and mode changes, and the timing,
 area and power budgets. Each finding below was shown with a failing case,
 the plan was changed as stated, and a test or a run covers it. Findings
-DR-14 to DR-16 came from a second reading of the plan and the requirements.
+DR-14 to DR-16 came from a second reading of the plan and the requirements,
+and DR-17 to DR-21 from the reading of the 1.2 GHz grade's plan against the
+requirements and the released project.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +170,63 @@ DR-14 to DR-16 came from a second reading of the plan and the requirements.
        with it.
      - bench run test=core_reset (registers written without APPLY before the
        reset)
+   * - DR-17
+     - The grade's netlist is synthesized against 833 ps. Upsized to meet the
+       shorter period, it can fill more than the 48% starting utilization of
+       the frozen core, which release 1.0's netlist already fills to 47.86%,
+       and the outline may not grow.
+     - high
+     - The grade starts from release 1.0's synthesized netlist. A synthesis at
+       833 ps (``make GRADE=fast synth-trial``) is used only if the
+       floorplan, which stops above 48%, takes it; it gave 47.55% and was not
+       needed, since release 1.0's netlist closed.
+     - floorplan's own stop on the trial netlist (run ``synth_trial``,
+       run record "Speed grade"); ``make GRADE=fast check-floorplan``
+   * - DR-18
+     - Only the SDC follows the period. The workload's activity for the
+       leakage report, the budget table of the hand-off views, the reset
+       simulation's clocks and the scan and shift-mode port entries of the
+       configuration stay at 889 ps and release 1.0's budgets, so the
+       grade's views and reports describe the wrong block.
+     - high
+     - One file, ``constraints/fast/grade.sdc``, holds the period and the
+       budgets; make reads the period from it for the workload
+       (``+period_ns``) and the reset bench (``+core_period_ps``),
+       ``flow/handoff.tcl`` sources it for the views' budgets and SDC, and
+       the grade's configuration include carries its scan and shift-mode
+       entries.
+     - ``make GRADE=fast check-handoff-sdc`` (every written budget against
+       the grade's constraints), ``make GRADE=fast reset-sim-routed``, the
+       grade's sign-off ``sdc`` and ``bench`` checks, and a search of the
+       grade's files for 889 (run record "Speed grade")
+   * - DR-19
+     - The grade's configurations have no row in the record, so their first
+       whole sign-off fails the record check, which CI cannot mend; and
+       ``--release`` fails on any pending row.
+     - medium
+     - Each grade configuration is first run with ``--record`` on its built
+       layout and ``runs/signoff.csv`` is committed; only then does the clean
+       ``make signoff`` compare, and the release is cut with no pending row
+       for the grade.
+     - runs ``grade_record`` and ``grade_recovered_record`` (run record
+       "Speed grade")
+   * - DR-20
+     - The flip loop is budgeted from the specification's estimate of
+       693 ps, which assumed SLVT cells. On release 1.0's closed layout the
+       loop uses 840.9 ps at SS, so it misses 833 ps on 1.0's cells.
+     - high
+     - The budget is taken from the measured path (specification, section
+       "Budgets", 1.2 GHz grade); the flow's repair moves the loop to faster
+       cells within the 25% SLVT bound.
+     - ``make path-classes`` on release 1.0 and ``make GRADE=fast
+       path-classes`` on the grade's placed trial (runs ``grade_budget`` and
+       ``grade_placed``)
+   * - DR-21
+     - A pipeline stage added to close 833 ps costs a cycle: at 657 cycles a
+       codeword the grade gives 26,195 Mb/s, under the goal of 26,200 Mb/s.
+     - medium
+     - The grade keeps release 1.0's RTL and its 656 cycles, 26,235 Mb/s at
+       833 ps; an RTL change would have to keep 656 cycles.
+     - the grade's sign-off ``bench`` and ``goals`` checks, whose workload
+       runs at 833 ps
+

@@ -5,7 +5,8 @@ Integration
 ``ldpc_decoder`` is delivered to the chip as a hard block, a flat ASAP7 layout of
 299.700 x 149.850 um with eight ``fakeram7_64x256`` SRAMs, two clocks (core_clk at
 889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
-corner. Its ports and their behaviour are given in the Interface specification.
+corner. Release 1.1 adds a 1.2 GHz grade of the same block at 833 ps, whose differences
+are in the section "1.2 GHz grade"; the rest of this manual describes release 1.0. Its ports and their behaviour are given in the Interface specification.
 
 The views are built by ``make handoff`` into ``build/handoff/`` from the leakage-recovered
 layout (``build/results/7_recover``), which ``HANDOFF_STAGE`` names in the Makefile. The
@@ -462,6 +463,83 @@ side) is kept for the eFuse bank. It holds no cell, no pin and no shape on M1 to
 The M8 and M9 mesh passes over it. The abstract closes every layer over the whole
 outline, the keep-out included, so a chip that needs routing there has to open it by
 hand from the GDS, which holds nothing below M8 in the square.
+
+1.2 GHz grade
+=============
+
+Release 1.1 adds a faster speed grade of the same block: core_clk at 833 ps instead of
+889 ps, from the same RTL, macros, outline, keep-out and pins. ``make GRADE=fast handoff``
+builds its views into ``build/fast/handoff/`` from the grade's recovered layout
+(``build/fast/results/7_recover``), named ``ldpc_decoder_fast*`` so that they cannot be
+taken for release 1.0's: ``ldpc_decoder_fast.gds``, ``.lef`` and ``.v``,
+``ldpc_decoder_fast_<corner>.lib``, ``.spef`` and ``.sdc``,
+``ldpc_decoder_fast_shift_<corner>.lib`` and ``.sdc``, the clock reports and
+``ldpc_decoder_fast_vt_leakage.rpt``. The cell in every Liberty and the module of the
+netlist stay ``ldpc_decoder``, so a chip takes one grade or the other, never both. The
+figures below come from run ``grade_views`` (run record "Speed grade").
+
+What stays the same for the chip:
+
+* the footprint, the pins and the LEF: the grade's routed die and its 444 pins with
+  their 1,757 shapes equal release 1.0's (``make GRADE=fast check-grade-pins``), and its
+  LEF abstract is byte-identical to release 1.0's;
+* the supplies, the M8/M9 grid and its pins, and the eFuse keep-out;
+* apb_clk at 5 ns, the uncertainty, the shift mode at 10 ns and the APB budgets;
+* the 16 scan chains and their lengths (582 or 583 flip-flops). The order of the
+  flip-flops in each chain follows each grade's own placement, so the chip's test
+  patterns are made from the grade's own netlist and chain report.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - 1.2 GHz grade
+   * - core_clk period, crossing and reset bounds
+     - 889 ps
+     - 833 ps
+   * - Budgets: ingest, egress, soft-read request and core scan ports
+     - 450, 400, 350, 350 ps
+     - 422, 375, 328, 328 ps
+   * - core_clk latency at SS, TT, FF (views, midpoint of the mean early and late
+       register arrival)
+     - 229.3, 179.5, 153.9 ps
+     - 257.5, 198.8, 167.9 ps
+   * - core_clk register arrivals at SS, early and late
+     - 196.3 to 223.8, 227.8 to 262.4 ps
+     - 219.1 to 249.3, 252.4 to 286.7 ps
+   * - SRAM clock pins at SS, late
+     - 191.4 to 218.6 ps
+     - 219.3 to 250.5 ps
+   * - apb_clk latency at SS, TT, FF
+     - 156.8, 121.9, 104.0 ps
+     - 152.1, 117.9, 100.2 ps
+   * - core_clk ``minimum_period`` of the views at SS, TT, FF (an estimate, on the SRAM's
+       typical view)
+     - 879.1, 632.5, 502.0 ps
+     - 822.9, 595.3, 479.0 ps
+   * - Power at TT on the workload (sign-off, recovered layout)
+     - 72.7 mW, leakage 1.085 mW
+     - 77.2 mW, of it 46.8 mW in the SRAMs, leakage 1.103 mW
+   * - Vt mix of the recovered layout (SLVT, LVT, RVT)
+     - 1.3, 14.4, 84.3%
+     - 2.8, 26.9, 70.3%
+
+The grade's hand-off SDCs are written from the same ``integration.sdc`` and
+``integration_shift.sdc`` with the grade's ``grade.sdc``, so they read 833 ps wherever
+release 1.0's read 889 ps, and carry the grade's budgets counted from the grade's own
+clock arrivals. A chip that moves from one grade to the other takes all of the grade's
+Liberty, SDC and SPEF files together, and balances its tree against the grade's latency,
+28 ps later at SS than release 1.0's. Inside the block, the grade's recovered layout keeps
++19.0 ps of setup at SS and +10.4 ps of hold at FF in func at sign-off (run
+``grade_recovered_record``), with the same uncertainty and derates as release 1.0.
+
+The grade's views passed ``make GRADE=fast check-handoff`` (805 items; largest Liberty
+gap 0.58, 0.40 and 0.30 ps at SS, TT and FF in func, 0.65, 0.39 and 0.30 ps in shift) and
+``make GRADE=fast check-handoff-sdc`` (872 port budgets a corner in func and 876 in
+shift, no gap).
 
 Limits of the views
 ===================

@@ -106,6 +106,46 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - 0, clean, clean
      - 9,160 (sign-off)
+   * - ``grade_placed`` (1.2 GHz grade, 833 ps, release 1.0's netlist)
+     - placed, stitched, legalized
+     - -66.7
+     - -1,050.9
+     - 19.1
+     - 218 (estimate at placement)
+     - not run
+     - 21,556 (with macros and taps)
+   * - ``grade_route1`` (1.2 GHz grade)
+     - routed, GDS, sign-off timing group only
+     - 41.0 (sign-off, func SS); 10.4 (flow)
+     - 0.0 (sign-off)
+     - 7.9 (sign-off)
+     - 5
+     - 0 (router), not run; clock slew failed (71.8 ps at TT)
+     - not recorded
+   * - ``grade_record`` (1.2 GHz grade, closed layout)
+     - routed, filled, GDS, whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - 40.3 (sign-off, func SS); 10.9 (flow)
+     - 0.0 (sign-off)
+     - 10.4 (sign-off, FF)
+     - 1
+     - 0 (router), sign-off DRC passed
+     - 9,163 (sign-off)
+   * - ``grade_recovery1`` (1.2 GHz grade, first recovery)
+     - leakage recovery, whole sign-off ``SIGNOFF FAIL``: electrical (one pin 323.5 ps against 320 ps)
+     - 18.9 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 10.4 (sign-off, FF)
+     - no rerouting
+     - not judged
+     - 9,163 (sign-off)
+   * - ``grade_recovered_record`` (1.2 GHz grade, recovered layout)
+     - leakage recovery with a 5% slew margin, whole sign-off with ``--record``, ``SIGNOFF PASS``
+     - 19.0 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 10.4 (sign-off, FF)
+     - no rerouting
+     - 0, sign-off DRC passed
+     - 9,163 (sign-off)
 
 Records
 =======
@@ -142,3 +182,7 @@ Records
 * ``leakage_recovery.rst``: the threshold swaps on the closed layout of ``rtl_freeze``, the
   Vt mix and leakage at TT before and after, the timing sign-off of the recovered layout,
   and the own checks of the recovered block on bad inputs.
+* ``speed_grade.rst``: the 1.2 GHz grade at 833 ps: its one setting, the budget basis from
+  release 1.0's paths, the synthesis trial, the placed trial by class, the first route's
+  clock slew and its fix, the closed and recovered layouts, how the flip loop closed, and
+  the grade's views.
