@@ -138,6 +138,22 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - not judged
      - 9,163 (sign-off)
+   * - ``grades_clean`` (clean checkout of ``e5234f3``, both grades)
+     - ``make signoff``: four whole sign-offs ``SIGNOFF PASS``, records compared, own checks
+     - 43.3, 13.6, 40.3, 19.0 (sign-off, func SS: 1.0 closed and recovered, grade closed and recovered)
+     - 0.0
+     - 2.1, 2.1, 10.4, 10.4 (sign-off, FF)
+     - 10 and 1 (closed layouts)
+     - 0 (router), sign-off DRC passed on all four
+     - the layouts of the records, byte-identical DEFs
+   * - ``grade_release`` (build of ``grades_clean``)
+     - ``make release GRADE=fast``: ``signoff run --release``, ``SIGNOFF PASS``
+     - 19.0 (sign-off, func SS)
+     - 0.0
+     - 10.4 (sign-off, FF)
+     - no rerouting
+     - 0, sign-off DRC passed
+     - 9,163 (sign-off)
    * - ``grade_recovered_record`` (1.2 GHz grade, recovered layout)
      - leakage recovery with a 5% slew margin, whole sign-off with ``--record``, ``SIGNOFF PASS``
      - 19.0 (sign-off, func SS)

@@ -276,3 +276,29 @@ A search for 889 as a period or bound, after the runs above:
   table); every written SDC reads ``-period 833`` and ``set_max_delay 833``.
 * The workload log of the leakage activity: ``FIGURE throughput_mbps 26235``, the figure
   at 833 ps. The reset simulation of the routed netlist: ``core period 833 ps``.
+
+Clean sign-off of both grades (run ``grades_clean``)
+====================================================
+
+``make signoff THREADS=8`` on a clean checkout of commit ``e5234f3``, with an empty
+``build/`` and HOME, exited 0 after 8,289 s on 15 cores. It built release 1.0 and then the
+grade from synthesis::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each record check compared the figures with ``runs/signoff.csv``. Every own check of both
+grades passed, release 1.0's five extra DRC draws on each layout among them, and each
+view check passed (805, 2,647 and 2,655 items for each grade) while its self-test caught
+its bad views. The DEFs equal those above: release 1.0 ``03393738`` and ``a4ca3470``
+(MD5), the grade's closed ``fe3a4ef8`` (MD5) and recovered ``dafa4a23`` (SHA-256), the
+layouts that runs ``grade_record`` and ``grade_recovered_record`` signed off.
+
+Release 1.1 (run ``grade_release``)
+===================================
+
+``make release GRADE=fast`` on the build of run ``grades_clean`` (919 s)::
+
+    SIGNOFF PASS ldpc_decoder_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
