@@ -14,6 +14,9 @@ ROUTE_HOOKS = tools/post_route.tcl
 # repair on global routes, limited to failing paths and to ends under the hold margin
 GROUTE_HOOKS = tools/groute_repair.tcl
 
+# the functional ECO: the router's incremental session, and the placement and routes of the edit
+ECO_HOOKS = tools/eco_open.tcl tools/eco_route.tcl
+
 # synthesis: $(1) output folder, $(2) log
 define synthesize
 env FLOW_GRADE=$(GRADE) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) RTL_DIR=$(RTL_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
@@ -23,7 +26,8 @@ endef
 # layout step: $(1) script, $(2) log
 define layout
 env FLOW_GRADE=$(GRADE) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) SDC_FILE=$(FUNC_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-    POST_ROUTE_TCL=$(ROUTE_HOOKS) GROUTE_REPAIR_TCL=$(GROUTE_HOOKS) $(LAYPNR) -exit $(1) > $(2) 2>&1
+    POST_ROUTE_TCL=$(ROUTE_HOOKS) GROUTE_REPAIR_TCL=$(GROUTE_HOOKS) ECO_OPEN_TCL=tools/eco_open.tcl \
+    ECO_ROUTE_TCL=tools/eco_route.tcl $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
 
 # messages that fail a run: $(1) logs
