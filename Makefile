@@ -37,6 +37,7 @@ space := $(subst ,, )
 
 include tools/tools.mk
 include tools/activity.mk
+include tools/eco.mk
 
 FLOW_COMMON = flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl \
     $(SDC_FILES) $(TOOL_FILES)
@@ -50,7 +51,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
+    synth-trial floorplan-only signoff-grade eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
 all: ci-flow
 
 # stage inputs by content
@@ -459,6 +460,116 @@ signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
 # the release bars on the recovered layout, after make signoff
 release: $(RESULTS)/7_recover.gds
 	signoff run signoff/$(CONFIG)_recovered.toml --release --out $(BUILD)/release
+
+# functional ECO (release 1.2): the released RTL and testbench stay as they are, and make
+# writes patched copies of both into the build
+ECO = $(BASE_BUILD)/eco
+ECO_RTL = $(ECO)/rtl
+ECO_TB = $(ECO)/tb
+ECO_RTL_PATCH = eco/rtl.patch
+ECO_BENCH_PATCH = eco/bench.patch
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+eco-sources: $(ECO)/sources.sha256
+$(ECO)/sources.sha256: FORCE
+	@$(STAMP) $(ECO)/sources.next $(wildcard rtl/* tb/*.sv tb/*.rst tb/models/*) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
+	@if ! cmp -s $(ECO)/sources.next $@ || ! test -d $(ECO_RTL) || ! test -d $(ECO_TB); then \
+	    rm -rf $(ECO_RTL) $(ECO_TB) && mkdir -p $(ECO) && cp -r rtl $(ECO_RTL) && cp -r tb $(ECO_TB) && \
+	    patch -s -p1 -d $(ECO) --no-backup-if-mismatch < $(ECO_RTL_PATCH) && \
+	    patch -s -p1 -d $(ECO) --no-backup-if-mismatch < $(ECO_BENCH_PATCH) && \
+	    mv $(ECO)/sources.next $@ && echo "eco-sources: patched copies in $(ECO_RTL) and $(ECO_TB)"; \
+	else rm -f $(ECO)/sources.next; fi
+
+# the patched RTL synthesized as release 1.0's was, the reference of the ECO's netlist
+eco-synth: $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): $(ECO)/sources.sha256 $(FLOW_COMMON) tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) $(BASE_BUILD)/logs
+	$(MAKE) --no-print-directory GRADE= eco-synth-run RTL_DIR=$(ECO_RTL)
+
+eco-synth-run:
+	$(call synthesize,$(ECO_SYNTH_DIR),$(BASE_BUILD)/logs/1_synth_eco.log)
+	python3 flow/cell_mix.py $(ECO_SYNTH_NETLIST) > $(ECO_SYNTH_DIR)/vt_mix.rpt
+
+# the fault on the released RTL: the patched bench must fail its directed run, in the case of
+# a request released in the last cycle of the next codeword's decode, and pass every other run
+ECO_REPRODUCE = $(ECO)/reproduce
+ECO_FAULT_RUN = +test=directed
+ECO_FAULT_TEXT = sreq_ready in X,
+eco-reproduce: $(ECO)/sources.sha256
+	mkdir -p $(ECO_REPRODUCE)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(ECO_REPRODUCE).runs
+	$(call bench_runs,$(ECO_REPRODUCE),rtl,$(RTL_FILES) $(CELL_MODELS) $(SRAM_MODEL) $(ECO_TB)/ldpc_tb_pkg.sv $(ECO_TB)/ldpc_decoder_tb.sv,\
+	    $(ECO_REPRODUCE).runs,$(CORE_PERIOD_NS))
+	status=0; number=0; while read -r plusargs; do number=$$((number + 1)); last=$$(tail -1 $(ECO_REPRODUCE)/run_$$number.log); \
+	    verdict=$$(grep -h -m 1 "^BENCH " $(ECO_REPRODUCE)/run_$$number.log | cut -c1-300); echo "$$plusargs: $$verdict"; \
+	    if [ "$$plusargs" = "$(ECO_FAULT_RUN)" ]; then \
+	        echo "$$verdict" | grep -q "^BENCH FAIL: .*$(ECO_FAULT_TEXT)" || { echo "MISS  $$plusargs does not fail on the fault"; status=1; }; \
+	    else \
+	        grep -q "^BENCH PASS" $(ECO_REPRODUCE)/run_$$number.log && ! grep -q "^BENCH FAIL" $(ECO_REPRODUCE)/run_$$number.log \
+	            || { echo "MISS  $$plusargs fails on the released RTL"; status=1; }; \
+	    fi; \
+	done < $(ECO_REPRODUCE).runs; exit $$status
+
+# the ECO on the recovered layout: the cone of the patch, placed in free sites and routed
+$(STAMPS)/eco.sha256: $(RESULTS)/7_recover.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/7_recover.odb flow/eco.tcl $(ECO_HOOKS) $(TIMING_COMMON)
+eco: $(RESULTS)/8_eco.odb
+$(RESULTS)/8_eco.odb: $(STAMPS)/eco.sha256
+	env ECO_START_DB=$(RESULTS)/7_recover.odb $(call layout,flow/eco.tcl,$(LOGS)/14_eco.log) || { tail -3 $(LOGS)/14_eco.log; exit 1; }
+	cat $(REPORTS)/eco.rpt
+$(RESULTS)/8_eco.v $(RESULTS)/8_eco.def: $(RESULTS)/8_eco.odb ;
+
+$(STAMPS)/eco_gds.sha256: $(RESULTS)/8_eco.odb FORCE
+	@$(STAMP) $@ $(RESULTS)/8_eco.def flow/stream_gds.py
+eco-gds: $(RESULTS)/8_eco.gds
+$(RESULTS)/8_eco.gds: $(STAMPS)/eco_gds.sha256
+	$(call stream_gds,$(RESULTS)/8_eco.def,$@,$(LOGS)/15_eco_gds.log)
+
+# worst slack of the ECO layout in both modes, one session for each corner that sign-off times
+ECO_CORNERS = SS TT FF
+eco-timing: $(foreach corner,$(ECO_CORNERS),$(REPORTS)/eco_timing_$(corner).rpt)
+$(REPORTS)/eco_timing_%.rpt: $(RESULTS)/8_eco.odb flow/eco_timing.tcl
+	env TIMING_CORNER=$* TIMING_DB=$(RESULTS)/8_eco.odb TIMING_SPEF=$(RESULTS)/8_eco_$*.spef TIMING_REPORT=$@ \
+	    $(call layout,flow/eco_timing.tcl,$(LOGS)/14_eco_timing_$*.log) || { tail -3 $(LOGS)/14_eco_timing_$*.log; exit 1; }
+
+# the ECO's own limits: cells added and none a register, start cells in place, fill taken
+# only under new cells, nets rerouted, and timing met
+ECO_MAX_CELLS = 10
+ECO_MAX_NETS = 40
+ECO_CELL_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/$(MACRO).lef
+check_eco = python3 flow/check_eco.py --start $(RESULTS)/7_recover.def --eco $(1) $(addprefix --lef ,$(ECO_CELL_LEFS)) \
+    --max-cells $(ECO_MAX_CELLS) --max-nets $(ECO_MAX_NETS) --corners $(ECO_CORNERS) --modes func shift \
+    $(foreach corner,$(ECO_CORNERS),--timing $(or $(2),$(REPORTS))/eco_timing_$(corner).rpt)
+check-eco: $(RESULTS)/8_eco.def eco-timing
+	$(call check_eco,$(RESULTS)/8_eco.def) > $(REPORTS)/eco_check.rpt; status=$$?; cat $(REPORTS)/eco_check.rpt; exit $$status
+
+# it must fail on a start cell moved by one site, on fill taken away from a cell's side and
+# on a setup miss at SS
+ECO_MOVED_CELL = u_engine.u_control.sreq_valid$$_SDFF_PP0_
+check-eco-selftest: $(RESULTS)/8_eco.def eco-timing
+	mkdir -p $(BUILD)/selftest
+	awk '$$1 == "-" && $$2 == "$(ECO_MOVED_CELL)" { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	    $(RESULTS)/8_eco.def > $(BUILD)/selftest/eco_moved.def
+	! cmp -s $(RESULTS)/8_eco.def $(BUILD)/selftest/eco_moved.def
+	! $(call check_eco,$(BUILD)/selftest/eco_moved.def) > $(BUILD)/selftest/eco_moved.log 2>&1
+	grep -F 'MISS  cells: 0 start cells removed (), 1 moved ($(ECO_MOVED_CELL))' $(BUILD)/selftest/eco_moved.log
+	awk '$$1 == "-" && $$3 ~ /^FILLER/ && !done { done = 1; next } { print }' $(RESULTS)/8_eco.def > $(BUILD)/selftest/eco_fill.def
+	! cmp -s $(RESULTS)/8_eco.def $(BUILD)/selftest/eco_fill.def
+	! $(call check_eco,$(BUILD)/selftest/eco_fill.def) > $(BUILD)/selftest/eco_fill.log 2>&1
+	grep "MISS  fill: 1 fill cells removed where no new cell stands" $(BUILD)/selftest/eco_fill.log
+	mkdir -p $(BUILD)/selftest/eco_timing
+	cp $(foreach corner,$(ECO_CORNERS),$(REPORTS)/eco_timing_$(corner).rpt) $(BUILD)/selftest/eco_timing
+	sed 's/^\(timing SS  func   setup\) *[-0-9.]*/\1     -1.0/' $(REPORTS)/eco_timing_SS.rpt > $(BUILD)/selftest/eco_timing/eco_timing_SS.rpt
+	! cmp -s $(REPORTS)/eco_timing_SS.rpt $(BUILD)/selftest/eco_timing/eco_timing_SS.rpt
+	! $(call check_eco,$(RESULTS)/8_eco.def,$(BUILD)/selftest/eco_timing) > $(BUILD)/selftest/eco_timing.log 2>&1
+	grep "MISS  timing: func at SS misses, setup -1.0 ps" $(BUILD)/selftest/eco_timing.log
+
+# the ECO netlist against the patched RTL, registers paired by the patched synthesis
+equivalence-eco: $(RESULTS)/8_eco.odb $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/8_eco.v \
+	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_eco RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # hand-off views of the final layout
 HANDOFF_STAGE ?= 7_recover

@@ -1,5 +1,4 @@
 include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml"]
-design = "design.json"
 
 # release 1.0 at 889 ps: the settings that follow the speed grade, shared by the closed and
 # the recovered layout

@@ -1,5 +1,4 @@
 include = ["signoff/ldpc_decoder_fast.limits.toml", "signoff/ldpc_decoder.common.toml"]
-design = "designs/ldpc_decoder_fast.json"
 
 # the 1.2 GHz grade at 833 ps (release 1.1): the settings that follow the speed grade, shared
 # by the closed and the recovered layout; each core_clk budget keeps its share of the period

@@ -1,4 +1,5 @@
 include = "signoff/ldpc_decoder_fast.grade.toml"
+design = "designs/ldpc_decoder_fast.json"
 
 # the closed layout of the 1.2 GHz grade after the leakage recovery of flow/recover.tcl
 [files]

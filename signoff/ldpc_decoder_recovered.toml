@@ -1,4 +1,5 @@
 include = "signoff/ldpc_decoder.grade.toml"
+design = "design.json"
 
 # the closed layout after the leakage recovery of flow/recover.tcl
 [files]
