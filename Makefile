@@ -51,7 +51,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
+    synth-trial floorplan-only signoff-grade eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
 all: ci-flow
 
 # stage inputs by content
@@ -398,9 +398,9 @@ wait; status=0; \
 for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/$(2)$$seed.log | cut -c1-60)"; \
     grep -q "^PASS  drc" $(LOGS)/$(2)$$seed.log || status=1; done; exit $$status
 $(KLAYOUT_PYTHON) flow/drc_windows.py --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
-    --def $(RESULTS)/6_route.def --macro $(MACRO) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
+    --def $(RESULTS)/$(if $(4),8_eco,6_route).def --macro $(MACRO) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
     --keepout $(DIE_WIDTH_MINUS_KEEPOUT) $(DIE_HEIGHT_MINUS_KEEPOUT) $(DIE_WIDTH) $(DIE_HEIGHT) \
-    $(BASE_BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) > $(REPORTS)/$(3).rpt; \
+    $(BASE_BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) $(4) > $(REPORTS)/$(3).rpt; \
     status=$$?; cat $(REPORTS)/$(3).rpt; exit $$status
 endef
 setting = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
@@ -420,8 +420,9 @@ drc-seeds-recovered: $(RESULTS)/7_recover.gds
 # both layouts: each whole sign-off must end SIGNOFF PASS, and every own check must pass
 CLOSED_CHECKS = layout-checks check-hold-buffers-selftest check-floorplan check-floorplan-selftest equivalence \
     equivalence-routed scan-sim-routed reset-sim-routed drc-seeds
-RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest handoff check-handoff-selftest check-handoff-sdc-selftest \
-    drc-seeds-recovered
+RECOVERED_CHECKS = check-vt-mix check-leakage recover-checks-selftest drc-seeds-recovered
+ECO_CHECKS = check-eco check-eco-selftest equivalence-eco eco-reproduce check-vt-mix-eco handoff check-handoff-selftest \
+    check-handoff-sdc-selftest check-eco-lef drc-seeds-eco
 
 define whole_signoff
 signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOGS)/$(2).log; tail -1 $(LOGS)/$(2).log; \
@@ -446,7 +447,7 @@ CLOSED_CHECKS := $(filter-out drc-seeds,$(CLOSED_CHECKS)) check-grade-pins check
 RECOVERED_CHECKS := $(filter-out drc-seeds-recovered,$(RECOVERED_CHECKS))
 endif
 
-signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
+signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
 	status=0; \
 	$(call whole_signoff,signoff/$(CONFIG).toml,signoff_closed) || status=1; \
 	for check in $(CLOSED_CHECKS); do \
@@ -455,11 +456,15 @@ signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds
 	$(call whole_signoff,signoff/$(CONFIG)_recovered.toml,signoff_recovered) || status=1; \
 	for check in $(RECOVERED_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	$(call whole_signoff,signoff/$(CONFIG)_eco.toml,signoff_eco) || status=1; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; exit $$status
 
-# the release bars on the recovered layout, after make signoff
-release: $(RESULTS)/7_recover.gds
-	signoff run signoff/$(CONFIG)_recovered.toml --release --out $(BUILD)/release
+# the release bars on the ECO layout (release 1.2), after make signoff
+release: $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
+	signoff run signoff/$(CONFIG)_eco.toml --release --out $(BUILD)/release
 
 # functional ECO (release 1.2): the released RTL and testbench stay as they are, and make
 # writes patched copies of both into the build
@@ -543,7 +548,7 @@ check_eco = python3 flow/check_eco.py --start $(RESULTS)/7_recover.def --eco $(1
     --max-cells $(ECO_MAX_CELLS) --max-nets $(ECO_MAX_NETS) --corners $(ECO_CORNERS) --modes func shift \
     $(foreach corner,$(ECO_CORNERS),--timing $(or $(2),$(REPORTS))/eco_timing_$(corner).rpt)
 check-eco: $(RESULTS)/8_eco.def eco-timing
-	$(call check_eco,$(RESULTS)/8_eco.def) > $(REPORTS)/eco_check.rpt; status=$$?; cat $(REPORTS)/eco_check.rpt; exit $$status
+	$(call check_eco,$(RESULTS)/8_eco.def) --changed $(REPORTS)/eco_changed.txt > $(REPORTS)/eco_check.rpt; status=$$?; cat $(REPORTS)/eco_check.rpt; exit $$status
 
 # it must fail on a start cell moved by one site, on fill taken away from a cell's side and
 # on a setup miss at SS
@@ -567,12 +572,42 @@ check-eco-selftest: $(RESULTS)/8_eco.def eco-timing
 	grep "MISS  timing: func at SS misses, setup -1.0 ps" $(BUILD)/selftest/eco_timing.log
 
 # the ECO netlist against the patched RTL, registers paired by the patched synthesis
+# the ECO layout within the recovery's bounds of threshold flavours
+check-vt-mix-eco: $(RESULTS)/8_eco.v
+	python3 flow/check_vt_share.py $(RESULTS)/8_eco.v --max-slvt $(SLVT_PERCENT) --min-rvt $(RVT_PERCENT) \
+	    > $(REPORTS)/vt_mix_eco.rpt; status=$$?; cat $(REPORTS)/vt_mix_eco.rpt; exit $$status
+
+# the ECO layout's LEF abstract must equal release 1.0's, which is written from 1.0's recovered layout
+ECO_BASE_LEF = $(BASE_BUILD)/handoff_release_1_0/$(DESIGN).lef
+$(BASE_BUILD)/results/7_recover.odb.current: FORCE
+	$(MAKE) --no-print-directory GRADE= recover
+$(ECO_BASE_LEF): $(BASE_BUILD)/results/7_recover.odb.current flow/abstract.tcl
+	mkdir -p $(dir $@) $(LOGS)
+	env HANDOFF_DB=$(BASE_BUILD)/results/7_recover.odb HANDOFF_DIR=$(dir $@) HANDOFF_VIEW=$(DESIGN) \
+	    $(call layout,flow/abstract.tcl,$(LOGS)/15_abstract_release_1_0.log)
+check-eco-lef: $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF)
+	cmp $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF) && echo "check-eco-lef: $(HANDOFF)/$(VIEW).lef equals release 1.0's"
+	awk '/PIN sreq_ready/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); moved = 0 } { print }' \
+	    $(HANDOFF)/$(VIEW).lef > $(BUILD)/selftest/eco_moved_pin.lef
+	! cmp -s $(BUILD)/selftest/eco_moved_pin.lef $(ECO_BASE_LEF) && echo "check-eco-lef: a pin moved by one track is told apart"
+
+# the sign-off's draw and other seeds on the ECO layout, with every window that an added cell
+# or a changed wire touches named as checked or not
+# The draws follow each layout's content, so the seeds are those whose draws on the ECO GDS
+# were seen to hold every changed window between them (seeds 2 to 14 were drawn for release
+# 1.0, 2 to 7 for the grade).
+ECO_DRC_SEEDS ?= $(if $(GRADE),2 3 4,3 4 12)
+drc-seeds-eco: $(RESULTS)/8_eco.gds check-eco
+	$(MAKE) --no-print-directory drc-seeds-eco-run DRC_SEEDS="$(ECO_DRC_SEEDS)"
+drc-seeds-eco-run:
+	$(call drc_seeds,$(CONFIG)_eco,drc_eco_seed,drc_windows_eco,--changed $(REPORTS)/eco_changed.txt)
+
 equivalence-eco: $(RESULTS)/8_eco.odb $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/8_eco.v \
 	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_eco RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # hand-off views of the final layout
-HANDOFF_STAGE ?= 7_recover
+HANDOFF_STAGE ?= 8_eco
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
@@ -588,14 +623,14 @@ handoff: $(HANDOFF_VIEWS) handoff-report check-handoff check-handoff-sdc
 
 # the Vt mix of both layouts and the leakage before and after on one workload, which go
 # with the views; each part is an own check's report and fails with it
-handoff-report: check-vt-share check-vt-mix check-leakage
+handoff-report: check-vt-share check-vt-mix check-vt-mix-eco check-leakage
 	mkdir -p $(HANDOFF)
 	{ echo "Vt mix and leakage of $(DESIGN)$(if $(GRADE), (speed grade $(GRADE)),) at $(CORE_PERIOD_PS) ps, written by make handoff"; \
 	  echo "from the reports of"; \
-	  echo "check-vt-share, check-vt-mix and check-leakage"; echo; \
+	  echo "check-vt-share, check-vt-mix, check-vt-mix-eco and check-leakage"; echo; \
 	  echo "Vt mix of the closed layout (6_route), cells by flavour"; cat $(REPORTS)/vt_share.rpt; echo; \
-	  echo "Vt mix of the recovered layout ($(HANDOFF_STAGE)), from which the views are made"; \
-	  cat $(REPORTS)/vt_mix_recovered.rpt; echo; \
+	  echo "Vt mix of the recovered layout (7_recover)"; cat $(REPORTS)/vt_mix_recovered.rpt; echo; \
+	  echo "Vt mix of the ECO layout ($(HANDOFF_STAGE)), from which the views are made"; cat $(REPORTS)/vt_mix_eco.rpt; echo; \
 	  echo "Leakage and power at TT on the workload's activity, closed and recovered"; cat $(REPORTS)/leakage.rpt; \
 	} > $(HANDOFF_REPORT)
 

@@ -87,6 +87,21 @@ def inside(a, rows):
     return edge >= a[2]
 
 
+def wire_boxes(wiring):
+    """Boxes of a net's wiring in database units: each straight piece, and each via point."""
+    boxes = []
+    for piece in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", wiring)[1:]:
+        last = None
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", piece):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            point = (x, y)
+            start = last if last else point
+            boxes.append((min(start[0], x), min(start[1], y), max(start[0], x), max(start[1], y)))
+            last = point
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the layout before the ECO")
@@ -94,6 +109,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell LEFs, for the cells' sizes")
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--max-nets", type=int, required=True)
+    parser.add_argument("--changed", help="file to list the boxes, in um, of added cells and changed wiring")
     parser.add_argument("--timing", action="append", default=[], help="worst slacks of one corner, by mode")
     parser.add_argument("--corners", nargs="+", default=[])
     parser.add_argument("--modes", nargs="+", default=[])
@@ -172,6 +188,15 @@ def main():
     lost = sorted(set(start_nets) - set(eco_nets))
     if lost:
         misses.append(f"nets: {len(lost)} start nets are gone ({', '.join(lost[:5])})")
+
+    if args.changed:
+        with open(args.changed, "w") as handle:
+            for name in added:
+                handle.write("cell %s %.3f %.3f %.3f %.3f\n" % (name, *(v / units for v in box(eco_logic[name], sizes, units))))
+            for name in rerouted:
+                for wiring in (start_nets.get(name, ((), ""))[1], eco_nets[name][1]):
+                    for item in wire_boxes(wiring):
+                        handle.write("wire %s %.3f %.3f %.3f %.3f\n" % (name, *(v / units for v in item)))
 
     # supply wiring untouched
     checks += 1

@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="with --macro and --macro-lef: a map of the windows by region")
     parser.add_argument("--macro")
     parser.add_argument("--macro-lef")
+    parser.add_argument("--changed", help="boxes of an ECO's cells and wires, in um: each window that they touch must be checked")
     parser.add_argument("--keepout", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), default=[0, 0, 0, 0])
     args = parser.parse_args()
 
@@ -114,6 +115,38 @@ def main():
     print(f"covered {len(covered)} of {args.columns * args.rows} windows")
     if args.def_file:
         region_map(args, covered)
+    if args.changed:
+        changed_windows(args, covered)
+
+
+def changed_windows(args, covered):
+    size_x, size_y = args.width / args.columns, args.height / args.rows
+    touched = {}
+    for line in open(args.changed):
+        fields = line.split()
+        if len(fields) != 6 or fields[0] not in ("cell", "wire"):
+            sys.exit(f"drc_windows: line not understood in {args.changed}: {line.strip()}")
+        x1, y1, x2, y2 = map(float, fields[2:])
+        for column in range(int(x1 // size_x), int(x2 // size_x) + 1):
+            for row in range(int(y1 // size_y), int(y2 // size_y) + 1):
+                touched.setdefault(row * args.columns + column, set()).add(fields[1])
+    if not touched:
+        sys.exit(f"drc_windows: {args.changed} lists no change")
+    missed = 0
+    for index in sorted(touched):
+        row, column = divmod(index, args.columns)
+        state = "checked" if index in covered else "not checked"
+        missed += index not in covered
+        names = sorted(touched[index])
+        print(f"changed window column {column} row {row} ({column * size_x:.1f}, {row * size_y:.1f} um): {state}, "
+              f"{len(names)} changed objects ({', '.join(names[:6])}{', ...' if len(names) > 6 else ''})")
+    print(f"changed windows: {len(touched) - missed} of {len(touched)} checked")
+    for index in sorted(touched):
+        if index not in covered:
+            row, column = divmod(index, args.columns)
+            print(f"MISS  changed window column {column} row {row} was not checked")
+    if missed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

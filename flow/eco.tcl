@@ -92,6 +92,25 @@ while {[llength [$ready getITerms]] == 1 && [is_buffer [[lindex [$ready getITerm
     set ready [output_net $ready_buffer]
 }
 
+# Where sreq_valid and sreq_ready already have inverted copies by the register, the held term
+# is made from those short nets, so that the long net from the port keeps its wires.
+proc inverted_copy {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal]} continue
+            if {[regexp {^INV} [[$inst getMaster] getName]]} { return [output_net $inst] }
+            if {[is_buffer $inst]} { lappend nets [output_net $inst] }
+        }
+    }
+    return NULL
+}
+set valid_copy [inverted_copy $valid_inverted]
+set ready_copy [inverted_copy $ready]
+
 puts $log "sreq_valid next state: [$valid_gate getName] ([[$valid_gate getMaster] getName]) on [$valid_next getName], then [llength $valid_chain] buffers"
 puts $log "decode end, inverted: [$decode_running getName] from [[driver_of $decode_running] getName] ([[[driver_of $decode_running] getMaster] getName])"
 puts $log "sreq_ready: [$ready getName] from [$ready_buffer getName]"
@@ -104,10 +123,17 @@ source $::env(ECO_OPEN_TCL)
 # state of sreq_valid becomes next & (running | held), where held is the request on the port
 # that is not taken in this cycle (sreq_valid & ~sreq_ready).
 set held_net [odb::dbNet_create $block eco_request_held]
-set held_gate [odb::dbInst_create $block [[ord::get_db] findMaster NOR2x1_ASAP7_75t_R] eco_held]
-[$held_gate findITerm A] connect $valid_inverted
-[$held_gate findITerm B] connect $ready
+if {$valid_copy ne "NULL" && $ready_copy ne "NULL"} {
+    set held_gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] eco_held]
+    [$held_gate findITerm A] connect $valid_copy
+    [$held_gate findITerm B] connect $ready_copy
+} else {
+    set held_gate [odb::dbInst_create $block [[ord::get_db] findMaster NOR2x1_ASAP7_75t_R] eco_held]
+    [$held_gate findITerm A] connect $valid_inverted
+    [$held_gate findITerm B] connect $ready
+}
 [$held_gate findITerm Y] connect $held_net
+puts $log "held term: [[$held_gate getMaster] getName] of [[[$held_gate findITerm A] getNet] getName] and [[[$held_gate findITerm B] getNet] getName]"
 
 set kept_net [odb::dbNet_create $block eco_request_kept]
 set kept_gate [odb::dbInst_create $block [[ord::get_db] findMaster OA21x2_ASAP7_75t_R] eco_kept]
