@@ -217,6 +217,13 @@ foreach inst $new_cells near [list [lindex [concat $valid_chain [list $valid_flo
 }
 global_connect
 
+# The nets that the edit makes, and the one whose load it moves away, keep below M7, so that
+# the reroute leaves M7 and the layers above as they were signed off. The nets that only gain
+# a load beside their own cells are routed as before.
+set eco_layers M2-M6
+set eco_nets [list [$held_net getName] [$kept_net getName] [$valid_next getName]]
+puts $log "nets routed on $eco_layers: [join $eco_nets {, }]"
+
 # placement of the new cells, their routes and timing before the detailed route
 set stage placed
 source $::env(ECO_ROUTE_TCL)
