@@ -14,6 +14,21 @@ ldpc_decoder,setup_slack_ns,0.043275
 ldpc_decoder,synth_cells,54842
 ldpc_decoder,timed_endpoints,41568
 ldpc_decoder,wire_length_um,881259
+ldpc_decoder_eco,bench_cycles,656
+ldpc_decoder_eco,bench_throughput_mbps,24582
+ldpc_decoder_eco,cell_area_um2,9160.48
+ldpc_decoder_eco,core_area_um2,44910
+ldpc_decoder_eco,die_area_um2,44910
+ldpc_decoder_eco,excepted_endpoints,864
+ldpc_decoder_eco,exceptions,10
+ldpc_decoder_eco,hold_slack_ns,0.002093
+ldpc_decoder_eco,max_delays_ns,0.889
+ldpc_decoder_eco,period_ns,0.889
+ldpc_decoder_eco,power_mw,72.715
+ldpc_decoder_eco,setup_slack_ns,0.013611
+ldpc_decoder_eco,synth_cells,54890
+ldpc_decoder_eco,timed_endpoints,41568
+ldpc_decoder_eco,wire_length_um,881380
 ldpc_decoder_fast,bench_cycles,656
 ldpc_decoder_fast,bench_throughput_mbps,26235
 ldpc_decoder_fast,cell_area_um2,9162.74
@@ -29,6 +44,21 @@ ldpc_decoder_fast,setup_slack_ns,0.040271
 ldpc_decoder_fast,synth_cells,54842
 ldpc_decoder_fast,timed_endpoints,41568
 ldpc_decoder_fast,wire_length_um,857502
+ldpc_decoder_fast_eco,bench_cycles,656
+ldpc_decoder_fast_eco,bench_throughput_mbps,26235
+ldpc_decoder_fast_eco,cell_area_um2,9162.93
+ldpc_decoder_fast_eco,core_area_um2,44910
+ldpc_decoder_fast_eco,die_area_um2,44910
+ldpc_decoder_fast_eco,excepted_endpoints,864
+ldpc_decoder_fast_eco,exceptions,10
+ldpc_decoder_fast_eco,hold_slack_ns,0.010412
+ldpc_decoder_fast_eco,max_delays_ns,0.833
+ldpc_decoder_fast_eco,period_ns,0.833
+ldpc_decoder_fast_eco,power_mw,77.216
+ldpc_decoder_fast_eco,setup_slack_ns,0.018998
+ldpc_decoder_fast_eco,synth_cells,54890
+ldpc_decoder_fast_eco,timed_endpoints,41568
+ldpc_decoder_fast_eco,wire_length_um,857601
 ldpc_decoder_fast_recovered,bench_cycles,656
 ldpc_decoder_fast_recovered,bench_throughput_mbps,26235
 ldpc_decoder_fast_recovered,cell_area_um2,9162.74
