@@ -585,7 +585,7 @@ $(ECO_BASE_LEF): $(BASE_BUILD)/results/7_recover.odb.current flow/abstract.tcl
 	mkdir -p $(dir $@) $(LOGS)
 	env HANDOFF_DB=$(BASE_BUILD)/results/7_recover.odb HANDOFF_DIR=$(dir $@) HANDOFF_VIEW=$(DESIGN) \
 	    $(call layout,flow/abstract.tcl,$(LOGS)/15_abstract_release_1_0.log)
-check-eco-lef: $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF)
+check-eco-lef: $(BUILD)/handoff/$(VIEW).lef $(ECO_BASE_LEF)
 	cmp $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF) && echo "check-eco-lef: $(HANDOFF)/$(VIEW).lef equals release 1.0's"
 	awk '/PIN sreq_ready/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); moved = 0 } { print }' \
 	    $(HANDOFF)/$(VIEW).lef > $(BUILD)/selftest/eco_moved_pin.lef
@@ -594,7 +594,7 @@ check-eco-lef: $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF)
 # the sign-off's draw and other seeds on the ECO layout, with every window that an added cell
 # or a changed wire touches named as checked or not
 # The draws follow each layout's content, so the seeds are those whose draws on the ECO GDS
-# were seen to hold every changed window between them (seeds 2 to 14 were drawn for release
+# were seen to hold every changed window between them (seeds 2 to 13 were drawn for release
 # 1.0, 2 to 7 for the grade).
 ECO_DRC_SEEDS ?= $(if $(GRADE),2 3 4,3 4 12)
 drc-seeds-eco: $(RESULTS)/8_eco.gds check-eco
