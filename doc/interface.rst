@@ -185,8 +185,19 @@ n + 1 against the state of that cycle, and either stored or dropped.
 Frames of different (slot, plane) pairs may interleave beat by beat. A frame
 ends with its TLAST or its 128th beat, whichever comes first, and a TLAST on
 any other beat than the 128th, or a 128th beat without TLAST, counts as a
-framing error. A frame that ends early still counts as complete, and the
-columns that it did not write keep stale data.
+framing error. A frame that ends early still counts as complete.
+
+The macros have no write mask, so a word is always written whole. A frame
+that ends early on an odd column leaves the columns after it with stale
+data. One that ends on an even column 2m writes that column into both halves
+of its word: column 2m + 1 of hard data takes a copy of column 2m, and column
+2m + 1 of a soft plane takes the column held for the word, which is the
+plane's own column 2m unless the other soft plane ends a word in the next
+cycle. The columns after 2m + 1 keep stale data. In both cases the columns
+that the frame did not give hold no data of the codeword, so the decode of
+such a codeword is of no use, whatever the copy holds. The framing error is
+counted and sets its sticky STATUS bit, which is how the controller learns
+that a frame was cut short.
 
 Hard data (plane 0) for slot s:
 
@@ -265,10 +276,19 @@ Soft-read request
 
 A request decided at the sample held in cycle c raises sreq_valid in cycle
 c + 7 if the port is idle, else in the cycle after the previous request is
-transferred. sreq_valid and sreq_data then hold until the transfer. A
-request whose decode ends before sreq_valid rises is withdrawn; one whose
-decode ends while sreq_valid is high is still transferred, and the soft data
-that follows is dropped.
+transferred. sreq_valid and sreq_data then hold until the transfer.
+sreq_data is defined only while sreq_valid is high.
+
+A decode ends in the cycle of the zero test that ends it: D0 + 133 after a
+zero syndrome pass, else I(k) + 133 after the iteration k that converges or
+reaches the limit (specification, section "Schedule of one decode"). A request
+whose decode ends before sreq_valid rises is withdrawn, and sreq_valid stays
+low. This holds for a request that waits behind another one too: if the
+previous request is transferred in the cycle in which the decode ends, the
+waiting request is withdrawn. One whose decode ends while sreq_valid is
+high, in the first cycle of sreq_valid included, is still transferred, and
+the soft data that follows is dropped. A withdrawn request was decided, so
+it counts in COUNT_SOFT.
 
 Sample cycles follow from the decode schedule in the specification:
 sample 0 is held in cycle D0 + 133 and sample k, for k of 1 or more, in
@@ -348,7 +368,8 @@ ignored without an error.
    * - 0x028
      - COUNT_SOFT
      - RO
-     - 15:0 soft requests, 31:16 dropped soft beats
+     - 15:0 soft requests decided, withdrawn ones included, 31:16 dropped soft
+       beats
      - 0
    * - 0x02C
      - COUNT_ERROR
