@@ -7,8 +7,10 @@ through it: ordinary operation, limits and mode changes, and the timing,
 area and power budgets. Each finding below was shown with a failing case,
 the plan was changed as stated, and a test or a run covers it. Findings
 DR-14 to DR-16 came from a second reading of the plan and the requirements,
-and DR-17 to DR-21 from the reading of the 1.2 GHz grade's plan against the
-requirements and the released project.
+DR-17 to DR-21 from the reading of the 1.2 GHz grade's plan against the
+requirements and the released project, and DR-22 to DR-29 from a reading of
+the released RTL against the Interface specification and of the plan of the
+functional ECO of release 1.2 (run record "Functional ECO").
 
 .. list-table::
    :header-rows: 1
@@ -229,4 +231,101 @@ requirements and the released project.
        833 ps; an RTL change would have to keep 656 cycles.
      - the grade's sign-off ``bench`` and ``goals`` checks, whose workload
        runs at 833 ps
-
+   * - DR-22
+     - Codeword A's request waits on the port while codeword B decides its
+       own. B's decode ends in cycle X and the sequencer takes A's request
+       in X. ``raise`` does not look at the end of the decode, so sreq_valid
+       rises in X + 1 with B's tag: a useless soft read whose beats are all
+       dropped, and the next request held behind it. The testbench missed it,
+       since its withdrawn-request case released sreq_ready only after B was
+       done and its request check took any loaded codeword.
+     - high
+     - sreq_valid's next state takes a waiting request only while its decode
+       goes on (``eco/rtl.patch``). sreq_data still loads on ``raise``, since
+       it means nothing while sreq_valid is low, which keeps its 16 data
+       selects off the late decode end. Release 1.2 carries the fix by a
+       functional ECO on both grades.
+     - bench run test=directed of ``eco/bench.patch``, which fails on the
+       released RTL (``make eco-reproduce``) and passes on the patched one;
+       ``make equivalence-eco``; runs ``eco_record`` and
+       ``eco_fast_record``
+   * - DR-23
+     - The boundary: the sequencer takes A's request in X - 1, so B's
+       sreq_valid is first high in X, the cycle in which B's decode ends. A
+       fix that withdrew every request whose decode ends while it waits, or
+       that cleared sreq_valid on the end, would drop a request already
+       presented and break the rule that sreq_valid holds until the transfer.
+     - high
+     - The fix gates only the rise. A request that is on the port and not
+       taken (sreq_valid and not sreq_ready) stays, so B's request is
+       transferred and its soft beats are dropped, as the Interface
+       specification says.
+     - bench run test=directed: the two cases with release in X - 1, for a
+       success and for the failure at the limit
+   * - DR-24
+     - The same fault on an idle port, where no request waits.
+     - none
+     - It cannot occur: ``waiting`` rises 6 cycles after the sample that
+       decided the request and sreq_valid one cycle later, while the earliest
+       decode end after sample k (k of 1 or more) is its zero test 16 cycles
+       after the sample. Sample 0 shares its cycle with the zero test of the
+       syndrome pass, and a sample in the cycle of a decode's end tracks no
+       request. No fix is needed.
+     - the request check of every run of the patched testbench, which holds
+       each request to the end of its decode
+   * - DR-25
+     - Sign-off's frozen comparison leaves fill out, so an ECO that moved or
+       removed fill far from its cells would pass it. The router's
+       incremental session removed all 689,589 fill cells, and filler
+       placement put 45,717 back in other places in the first trial.
+     - medium
+     - The fill is fixed while the session runs, each new cell takes the
+       nearest run of fill and only the fill under it goes, and the room left
+       is filled again. An own check holds fill to that.
+     - ``make check-eco`` (7 fill cells removed and 1 placed in release 1.0)
+       and its self-test
+   * - DR-26
+     - Sign-off's DRC draws 90 of the die's 450 windows from the layout, so
+       its draw on the ECO layout misses some of the changed windows: on
+       release 1.0's ECO layout it held 6 of the 11.
+     - medium
+     - ``make check-eco`` lists every box of an added cell or a changed wire,
+       and the DRC draws of ``make drc-seeds-eco`` are chosen so that every
+       changed window is checked; ``flow/drc_windows.py`` names each changed
+       window and fails on one left unchecked.
+     - ``make drc-seeds-eco`` on both grades (run ``eco_drc``)
+   * - DR-27
+     - The rewritten expression moves the sign-off's mutant draw in
+       ``escalation_control``, and the new term is not covered by the
+       released testbench: with the term taken out, every run of the locked
+       testbench still passes.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on
+       ``ldpc_decoder_eco``, and the directed cases catch the term taken out.
+     - CI; run ``eco_record`` (coverage and mutants)
+   * - DR-28
+     - A frame cut short by TLAST on an even column 2m writes column 2m + 1
+       too, with a copy of column 2m (hard data) or a held column (soft
+       data), where the Interface specification said that the columns not
+       written keep stale data.
+     - low
+     - The macros have no write mask, and keeping the odd column would take a
+       read-modify-write past any ECO. The Interface specification now gives
+       what the block writes, and why it does no harm: the columns that the
+       frame did not give hold no data of the codeword either way, and the
+       framing error is counted.
+     - bench run test=errors of ``eco/bench.patch`` (TLAST on hard columns
+       68, 0 and 110, and on column 68 of soft plane 1)
+   * - DR-29
+     - The first ECO took the held term from the sreq_ready net behind its
+       pin buffer. A net whose pins change is routed again whole, so the
+       reroute ran from the pin on the south edge, and the ECO touched 15
+       windows of the die in release 1.0, two of them on the edge row that
+       the draws seldom hold. Its new nets also took M7.
+     - low
+     - The held term is an AND of the inverted copies of sreq_valid and
+       sreq_ready beside the register, and the nets that the edit makes or
+       moves are routed on M2 to M6, so that the ECO touches 11 windows in
+       each grade and no layer from M7 up.
+     - ``make check-eco``; the frozen layers of ``ldpc_decoder_eco`` and
+       ``ldpc_decoder_fast_eco``

@@ -7,11 +7,14 @@ Integration
 889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
 corner. Release 1.1 adds a 1.2 GHz grade of the same block at 833 ps, whose differences
 are in the section "1.2 GHz grade"; the rest of this manual describes release 1.0. Its ports and their behaviour are given in the Interface specification.
+Release 1.2 is a functional ECO of both grades, given in the section "Errata".
 
-The views are built by ``make handoff`` into ``build/handoff/`` from the leakage-recovered
-layout (``build/results/7_recover``), which ``HANDOFF_STAGE`` names in the Makefile. The
-clock figures below were measured on that layout in run ``closure`` (run record
-"Closure"), and the other figures come from the runs that they name.
+The views are built by ``make handoff`` into ``build/handoff/``. From release 1.2 on they
+are made from the ECO layout (``build/results/8_eco``), which ``HANDOFF_STAGE`` names in
+the Makefile; releases 1.0 and 1.1 made them from the leakage-recovered layout
+(``build/results/7_recover``). The ECO moves no cell, pin or clock sink, so the clock
+figures below, measured on the recovered layout in run ``closure`` (run record
+"Closure"), hold for both, and the other figures come from the runs that they name.
 
 Views
 =====
@@ -470,7 +473,8 @@ hand from the GDS, which holds nothing below M8 in the square.
 Release 1.1 adds a faster speed grade of the same block: core_clk at 833 ps instead of
 889 ps, from the same RTL, macros, outline, keep-out and pins. ``make GRADE=fast handoff``
 builds its views into ``build/fast/handoff/`` from the grade's recovered layout
-(``build/fast/results/7_recover``), named ``ldpc_decoder_fast*`` so that they cannot be
+(``build/fast/results/7_recover``), and from release 1.2 on from its ECO layout
+(``build/fast/results/8_eco``), named ``ldpc_decoder_fast*`` so that they cannot be
 taken for release 1.0's: ``ldpc_decoder_fast.gds``, ``.lef`` and ``.v``,
 ``ldpc_decoder_fast_<corner>.lib``, ``.spef`` and ``.sdc``,
 ``ldpc_decoder_fast_shift_<corner>.lib`` and ``.sdc``, the clock reports and
@@ -540,6 +544,48 @@ The grade's views passed ``make GRADE=fast check-handoff`` (805 items; largest L
 gap 0.58, 0.40 and 0.30 ps at SS, TT and FF in func, 0.65, 0.39 and 0.30 ps in shift) and
 ``make GRADE=fast check-handoff-sdc`` (872 port budgets a corner in func and 876 in
 shift, no gap).
+
+Errata
+======
+
+Soft-read request raised after its decode ended
+-----------------------------------------------
+
+Releases 1.0 and 1.1 can raise a soft-read request for a codeword whose decode has
+already ended. The case needs a request held on the port: codeword A's request waits
+because the flash sequencer holds sreq_ready low, and codeword B, now decoding, decides
+its own request behind it. If B's decode ends in cycle X and the sequencer takes A's
+request in that same cycle X, sreq_valid rises again in X + 1 with B's tag and slot,
+although the Interface specification withdraws a request whose decode ends before
+sreq_valid rises.
+
+What the chip sees:
+
+* a useless soft read of B's pages, whose soft beats the block drops and counts
+  (STATUS bit 2, COUNT_SOFT 31:16),
+* the next codeword's request held behind it until the sequencer takes it.
+
+The decode results are right, since B's status and data come from its own decode.
+The case cannot occur on an idle port, because a request rises 7 cycles after its
+sample and the earliest decode end after a sample is 16 cycles later. Where the
+sequencer takes requests at once, it cannot occur either.
+
+Release 1.2 removes the fault by a functional ECO on the recovered layouts of both
+grades (``eco/rtl.patch`` on the released RTL, run record "Functional ECO"): a waiting
+request rises only while its decode goes on. A request that rises in the cycle in which
+its decode ends is still presented and transferred, as before. The ECO adds two gates
+and changes no port, pin, register, scan chain or clock, and the LEF abstract of either
+grade is byte-identical to release 1.0's. Release 1.2's views replace those of the same
+grade whole, since the netlist, SPEF and Liberty files change with the ECO.
+
+Early TLAST on an even column
+-----------------------------
+
+The Interface specification of releases 1.0 and 1.1 said that the columns that a frame
+cut short by TLAST did not write keep stale data. On an even column 2m the block writes
+column 2m + 1 too, with a copy, since its macros have no write mask. The specification
+now says so. The decode of such a codeword is of no use either way, and its framing
+error is counted.
 
 Limits of the views
 ===================

@@ -162,6 +162,33 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - 0, sign-off DRC passed
      - 9,163 (sign-off)
+   * - ``eco_reproduce`` (released RTL)
+     - ``make eco-reproduce``: the patched testbench on the released RTL, the directed run
+       fails on the fault and the other eleven pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``eco_record`` (release 1.0, ECO layout)
+     - functional ECO on the recovered layout, whole sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 13.6 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 2.1 (sign-off, FF)
+     - 7 nets rerouted, 0 overflow
+     - 0 (router), sign-off DRC passed
+     - 9,160 (sign-off)
+   * - ``eco_fast_record`` (1.2 GHz grade, ECO layout)
+     - functional ECO on the recovered layout, whole sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 19.0 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - 10.4 (sign-off, FF)
+     - 6 nets rerouted, 0 overflow
+     - 0 (router), sign-off DRC passed
+     - 9,163 (sign-off)
 
 Records
 =======
@@ -202,3 +229,7 @@ Records
   release 1.0's paths, the synthesis trial, the placed trial by class, the first route's
   clock slew and its fix, the closed and recovered layouts, how the flip loop closed, and
   the grade's views.
+* ``eco.rst``: the functional ECO of release 1.2 on both grades: the fault on the released
+  RTL, the fix, the cone and the two gates, the timing before and after, what changed, the
+  trials that were not kept, the sign-off runs, the DRC of the changed windows and the
+  views.

@@ -1,0 +1,326 @@
+==============
+Functional ECO
+==============
+
+Release 1.2 removes a fault of the soft-read request port from the signed-off recovered
+layouts of both grades by a functional ECO. The released RTL (``b7a8c96``), the locked
+testbench and the layouts of releases 1.0 and 1.1 stay as they are: make writes the
+patched copies of the RTL and the testbench into ``build/eco/`` from ``eco/rtl.patch``
+and ``eco/bench.patch``, and ``make eco`` edits each grade's ``7_recover`` database into
+``8_eco``. Slacks are on the flow's extraction unless sign-off is named.
+
+The fault (run ``eco_reproduce``)
+=================================
+
+A request held on the port while the next codeword decides its own: if that codeword's
+decode ends in cycle X and the sequencer takes the held request in X, the released RTL
+raises sreq_valid in X + 1 for a decode that has ended (Interface specification, section
+"Soft-read request"; design review DR-22). The patched testbench holds every request to
+the end of its decode and adds four cases to ``+test=directed``: the held request taken
+in X and in X - 1, each with the second codeword converging and failing at the limit.
+``make eco-reproduce`` builds it on the released RTL and runs all twelve runs::
+
+    +test=workload: BENCH PASS
+    ...
+    +test=dr5: BENCH PASS
+    +test=directed: BENCH FAIL: 8 errors, first at cycle 7539: held request, sreq_ready in X,
+      the last cycle of B's decode, B converges: soft request 04a7 rose in cycle 7539, after
+      the decode of tag a7 ended in cycle 7538
+    +test=random +seed=3: BENCH PASS
+
+The other seven errors are the same fault in the two cases of a release in X: B's request
+transferred two cycles later, and COUNT_SOFT with 512 dropped beats where 256 are due. Both
+cases of a release in X - 1 pass on the released RTL. The random runs pass too: no request
+in them waited behind another, so the new check had no rise to reject there.
+
+The fix
+=======
+
+Every path into sreq_valid, sreq_data, waiting and port_current was read against the
+case. ``waiting`` and ``port_current`` already clear on the decode's end, and sreq_data
+means nothing while sreq_valid is low. So only the next state of sreq_valid changes::
+
+    sreq_valid <= (raise & ~end_now) | (sreq_valid & ~sreq_ready);
+
+sreq_data still loads on ``raise``. This keeps its 16 data selects off ``end_now``, the
+late OR of the 2,048 bank flops, which on the recovered layouts leaves +13.6 ps (release
+1.0) and +19.0 ps (grade) at sign-off. A request on the port that is not taken stays, so
+the boundary case of X - 1 is still transferred (DR-23). The patched testbench passes every
+run on the patched RTL (16 of 16 bench items in run ``eco_record``, 656 cycles a codeword
+and 24,582 Mb/s as before), and the locked testbench passes every run on it too.
+
+The cone and the edit
+=====================
+
+In the netlist the old next state is the NOR of ``(sreq_valid | ~sreq_ready) & ~waiting``
+and the reset, behind two hold buffers in release 1.0 and one in the grade. The new next
+state is that net ANDed with ``running | held``, where ``held = sreq_valid & ~sreq_ready``
+and ``running`` is the inverted decode end, which the next-state gates of ``waiting`` and
+of the flip pipeline's valid flags share. ``flow/eco.tcl`` finds these nets by query from
+the registers' D pins, and adds two gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Inputs
+     - Placed by
+   * - ``eco_held`` (AND2x2, RVT)
+     - held = sreq_valid & ~sreq_ready
+     - the inverted copies of sreq_valid's QN and of sreq_ready beside the register
+     - the first hold buffer of sreq_valid's D
+   * - ``eco_kept`` (OA21x2, RVT)
+     - (running | held) & old next state, into the hold buffers
+     - the inverted decode end, held, the old next state
+     - the driver of the decode end
+
+The decode end is the late input, so ``eco_kept`` stands by its driver and adds a pin and
+a short stub to that net. Each gate takes the nearest run of fill, and only the fill under
+it goes. The nets that the edit makes or moves are routed on M2 to M6. In release 1.0 the
+new load took the paths through the decode end's driver (``remap10365``, OA21x2 LVT)
+from 10.0 to 9.0 ps of setup at SS, under the recovery's margin of 10 ps, so the stage
+swapped it to SLVT, which gave 21.2 ps. In the grade the driver (AND2x4 LVT) keeps 41.4 ps
+and stays.
+
+Timing of the paths through the edit, at SS for setup and FF for hold, from
+``build/*/reports/eco.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - After placement, estimated wires
+     - Routed, extracted
+   * - Release 1.0
+     - setup +24.4 ps, hold +67.1 ps
+     - setup +45.7 ps, hold +66.0 ps
+   * - 1.2 GHz grade
+     - setup +48.9 ps, hold +57.5 ps
+     - setup +59.0 ps, hold +57.8 ps
+
+What changed (``make check-eco``, the same in sign-off's frozen figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Release 1.0
+     - 1.2 GHz grade
+   * - Cells added, registers among them
+     - at most 10, none
+     - 2, none
+     - 2, none
+   * - Start cells moved or removed
+     - none
+     - none (one swapped to SLVT in place)
+     - none
+   * - Fill removed, placed
+     - only under new cells
+     - 7, 1
+     - 7, 1
+   * - Nets rerouted
+     - at most 40
+     - 7: ``_011417_``, ``_018637_``, ``_051456_``, ``_057281_``, the two new nets, and
+       ``_013942_``, a neighbour that the router moved
+     - 6: the same without ``_013942_``
+   * - Layers with changed wires or vias
+     - as few as can be
+     - M1 to M6, V1 to V5
+     - M1 to M6, V1 to V5
+   * - LEF abstract
+     - byte-identical to release 1.0's
+     - see "Views"
+     - see "Views"
+
+Worst slack by corner, one session a corner (``make eco-timing``, own check), recovered
+against ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Release 1.0 recovered
+     - Release 1.0 ECO
+     - Grade recovered
+     - Grade ECO
+   * - SS func, setup / hold
+     - +8.0 / +28.0 ps
+     - +8.0 / +28.0 ps
+     - +10.1 / +27.5 ps
+     - +10.1 / +27.5 ps
+   * - TT func
+     - +134.1 / +16.8 ps
+     - +134.1 / +16.8 ps
+     - +125.3 / +16.7 ps
+     - +125.3 / +16.7 ps
+   * - FF func
+     - +195.3 / +10.1 ps
+     - +195.3 / +10.1 ps
+     - +186.4 / +10.9 ps
+     - +186.4 / +10.9 ps
+   * - SS / TT / FF shift, setup
+     - +639.1 / +726.0 / +770.1 ps
+     - the same
+     - +565.3 / +655.0 / +705.0 ps
+     - the same
+
+``make equivalence-eco`` proved each grade's ECO netlist equal to the patched RTL,
+register by register (``EQUIVALENT``, exit 0). ``make check-vt-mix-eco`` holds the ECO
+layouts to the recovery's bounds of threshold flavours.
+
+Trials that were not kept
+=========================
+
+* The first edit gated ``raise`` itself, so that sreq_data would not load either. On
+  release 1.0's recovered layout the decode end reaches its inverter at 960.8 ps, and the
+  new path through the data selects came out about 45 ps short at SS before any wire.
+* With the new gate beside the register, the extra wire on the decode end took the worst
+  path of the block from +10.0 to -2.8 ps (``finished_iterations[0]``). With the gate by
+  the driver it lost 1 ps.
+* The router's session first removed all 689,589 fill cells, and filler placement put
+  45,717 of them back in other places; the fill is now fixed while the session runs
+  (DR-25).
+* The first held term was a NOR of sreq_valid's QN and the sreq_ready net. That net is
+  routed again whole from its pin on the south edge, so the ECO changed 15 windows in
+  release 1.0 and 16 in the grade. The first whole sign-off of the ECO then failed its
+  frozen check on one new via and wire on M7 (``eco_request_held``). Both led to the edit
+  above (DR-29).
+* A second whole sign-off of release 1.0's ECO was killed by the kernel for memory while
+  six DRC draws ran beside it. It was run again alone.
+
+A probe of the new term: with ``~end_now`` taken out of the patched expression by hand,
+the directed run of the patched testbench fails and every run of the locked testbench
+passes; held at 1 or inverted, both testbenches fail. The sign-off's mutant draw holds no
+mutant on the new term.
+
+Sign-off (runs ``eco_record`` and ``eco_fast_record``)
+======================================================
+
+Each ECO configuration was run whole with ``--record`` on its built layout, and the rows
+were committed to ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF PASS ldpc_decoder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ldpc_decoder_fast_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 recovered
+     - Release 1.0 ECO
+     - Grade recovered
+     - Grade ECO
+   * - Setup func SS / FF
+     - +13.6 / +229.5 ps
+     - +13.6 / +229.4 ps
+     - +19.0 / +204.3 ps
+     - +19.0 / +204.2 ps
+   * - Hold SS / TT / FF
+     - +27.5 / +13.6 / +2.1 ps
+     - +27.5 / +13.6 / +2.1 ps
+     - +26.9 / +16.6 / +10.4 ps
+     - +26.9 / +16.6 / +10.4 ps
+   * - Power at TT on the workload
+     - 72.7 mW
+     - 72.7 mW
+     - 77.2 mW
+     - 77.2 mW
+   * - Clock skew, port skew
+     - 29.6, 15.4 ps
+     - 29.6, 15.4 ps
+     - 31.8, 22.0 ps
+     - 31.8, 22.0 ps
+   * - Frozen: cells added, resized, moved, nets rerouted
+     - (start)
+     - 2, 1, 0, 7; 13 of 13 items
+     - (start)
+     - 2, 0, 0, 6; 13 of 13 items
+   * - Coverage, mutants of the patched RTL
+     - (released RTL) 100%, 99.3%; 28 of 30, 19 of 20
+     - 100% lines, 99.6% branches; 28 of 30, 19 of 20 (survivors 9, 23, 103)
+     - (released RTL)
+     - the same RTL
+   * - equiv, rtl
+     - passed
+     - passed; rtl leaves 546 of 29,934 points to random cycles
+     - passed
+     - passed; rtl leaves 545 of 29,934 points to random cycles
+   * - DRC on the sign-off's draw
+     - passed
+     - passed, 0 violations, 6 of the 11 changed windows
+     - passed
+     - passed, 0 violations, 6 of the 11 changed windows
+
+DRC of the changed windows (run ``eco_drc``)
+============================================
+
+``make check-eco`` writes a box for every added cell and every wire piece of a rerouted
+net, and ``flow/drc_windows.py`` names each window of the die's 30 x 15 grid that a box
+touches. The draws follow each layout's content, so the seeds of ``make drc-seeds-eco``
+were chosen from the window lists of draws on the ECO GDS: seeds 2 to 13 for release 1.0,
+of which 3, 4 and 12 hold all 11 changed windows between them, and seeds 2 to 7 for the
+grade, of which 2, 3 and 4 hold all 11. The screening runs were stopped once their windows
+were cut; only the runs below were judged.
+
+All draws passed with 0 violations (``make drc-seeds-eco`` and ``make GRADE=fast
+drc-seeds-eco``, run ``eco_drc``). ``reports/drc_windows_eco.rpt`` of each grade:
+
+::
+
+    release 1.0
+    build/signoff/ldpc_decoder_eco/drc: 90 windows, 90 new, 90 of 450 together
+    build/drc_eco_seed3/drc: 90 windows, 51 new, 141 of 450 together
+    build/drc_eco_seed4/drc: 90 windows, 38 new, 179 of 450 together
+    build/drc_eco_seed12/drc: 90 windows, 26 new, 205 of 450 together
+    changed window column 19 row 2 (189.8, 20.0 um): checked, 6 changed objects (...)
+    ...
+    changed windows: 11 of 11 checked
+
+    1.2 GHz grade
+    build/signoff/ldpc_decoder_fast_eco/drc: 90 windows, 90 new, 90 of 450 together
+    build/fast/drc_eco_seed2/drc: 90 windows, 53 new, 143 of 450 together
+    build/fast/drc_eco_seed3/drc: 90 windows, 33 new, 176 of 450 together
+    build/fast/drc_eco_seed4/drc: 90 windows, 28 new, 204 of 450 together
+    changed windows: 11 of 11 checked
+
+The sign-off's own draw held 6 of the 11 changed windows in each grade. The changed
+windows lie in columns 19 to 22 and rows 2 to 5 of release 1.0 (x 190 to 230 um, y 20 to
+60 um), and in column 20 to 22 and rows 2 to 7 of the grade. The router's own check of the
+whole ECO layout (``detailed_route -check_only``, ``reports/eco_drc.rpt``) found no
+violation in either grade. Of the die, 205 windows (release 1.0) and 204 (grade) were
+checked in these draws; none of the 25 keep-out windows and 8 and 6 of the 70 windows over
+the SRAMs were among them, where the ECO changed nothing.
+
+Views
+=====
+
+``make handoff`` and ``make GRADE=fast handoff`` rebuilt every view of both grades from
+the ECO layouts (``HANDOFF_STAGE`` is now ``8_eco``), run ``eco_views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - 1.2 GHz grade
+   * - ``check-handoff`` (LEF pins, Liberty port arcs against flat timing)
+     - 805 passed; largest gap 0.62, 0.69, 0.35 ps at SS, TT, FF in func, 0.62, 0.37,
+       0.30 ps in shift
+     - 805 passed; largest gap 0.58, 0.40, 0.30 ps in func, 0.65, 0.39, 0.30 ps in shift
+   * - ``check-handoff-sdc`` (func, shift)
+     - 2,647 and 2,655 passed, no gap
+     - 2,647 and 2,655 passed, no gap
+   * - ``check-eco-lef``
+     - ``ldpc_decoder.lef`` equals release 1.0's, byte for byte; a pin moved by one track
+       is told apart
+     - ``ldpc_decoder_fast.lef`` equals release 1.0's; the same self-test
+   * - ``check-vt-mix-eco`` (SLVT, LVT, RVT)
+     - 1.3, 14.4, 84.3%, as recovered
+     - 2.8, 26.9, 70.3%, as recovered
+   * - self-tests of the view checks
+     - both failed on their bad inputs, as before
+     - both failed on their bad inputs
