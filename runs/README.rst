@@ -189,6 +189,15 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 6 nets rerouted, 0 overflow
      - 0 (router), sign-off DRC passed
      - 9,163 (sign-off)
+   * - ``eco_release``, ``eco_fast_release`` (builds of ``eco_record`` and ``eco_fast_record``)
+     - ``make release`` and ``make release GRADE=fast``: ``signoff run --release`` on the ECO
+       configurations, ``SIGNOFF PASS``, 30 passed each
+     - 13.6 and 19.0 (sign-off, func SS)
+     - 0.0
+     - 2.1 and 10.4 (sign-off, FF)
+     - no rerouting
+     - 0, sign-off DRC passed
+     - 9,160 and 9,163 (sign-off)
 
 Records
 =======

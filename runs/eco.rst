@@ -47,7 +47,9 @@ late OR of the 2,048 bank flops, which on the recovered layouts leaves +13.6 ps 
 1.0) and +19.0 ps (grade) at sign-off. A request on the port that is not taken stays, so
 the boundary case of X - 1 is still transferred (DR-23). The patched testbench passes every
 run on the patched RTL (16 of 16 bench items in run ``eco_record``, 656 cycles a codeword
-and 24,582 Mb/s as before), and the locked testbench passes every run on it too.
+and 24,582 Mb/s as before). The locked testbench, built by the simulator on the patched
+RTL as ``make eco-reproduce`` builds it, ended ``BENCH PASS`` in all twelve runs (run
+``eco_locked_bench``).
 
 The cone and the edit
 =====================
@@ -254,6 +256,13 @@ were committed to ``runs/signoff.csv``.
      - passed, 0 violations, 6 of the 11 changed windows
      - passed
      - passed, 0 violations, 6 of the 11 changed windows
+
+On the same builds ``make release`` ended::
+
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(runs ``eco_release`` and ``eco_fast_release``).
 
 DRC of the changed windows (run ``eco_drc``)
 ============================================
