@@ -333,3 +333,13 @@ the ECO layouts (``HANDOFF_STAGE`` is now ``8_eco``), run ``eco_views``:
    * - self-tests of the view checks
      - both failed on their bad inputs, as before
      - both failed on their bad inputs
+
+CI
+==
+
+``.ci/run`` writes the patched copies, runs lock, design, bench, coverage and mutants on
+``ldpc_decoder_eco`` and lock, design and bench on ``ldpc_decoder_fast_eco``, and runs
+``make eco-reproduce``. On a clean clone of ``066798f`` with an empty HOME, alone on the
+machine, it passed in 653 s (run ``eco_ci``), against 434 to 458 s before release 1.2.
+A first trial of ``af54072`` beside a whole sign-off passed in 1,187 s.
+
