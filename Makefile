@@ -32,6 +32,17 @@ STAMPS = $(BUILD)/stamps
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_LOG = $(BASE_BUILD)/logs/1_synth.log
 
+# functional ECO (release 1.2): the released RTL and testbench stay as they are, and make
+# writes patched copies of both into the build. These names are set ahead of every rule,
+# since make reads a rule's prerequisites where the rule stands.
+ECO = $(BASE_BUILD)/eco
+ECO_RTL = $(ECO)/rtl
+ECO_TB = $(ECO)/tb
+ECO_RTL_PATCH = eco/rtl.patch
+ECO_BENCH_PATCH = eco/bench.patch
+ECO_SYNTH_DIR = $(ECO)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+
 comma := ,
 space := $(subst ,, )
 
@@ -51,7 +62,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
+    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
 all: ci-flow
 
 # stage inputs by content
@@ -447,34 +458,35 @@ CLOSED_CHECKS := $(filter-out drc-seeds,$(CLOSED_CHECKS)) check-grade-pins check
 RECOVERED_CHECKS := $(filter-out drc-seeds-recovered,$(RECOVERED_CHECKS))
 endif
 
+# one layout's whole sign-off and then its own checks; every check runs, and any miss fails
+define signoff_layout
+status=0; \
+$(call whole_signoff,signoff/$(CONFIG)$(1).toml,$(2)) || status=1; \
+for check in $(3); do \
+    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+done; exit $$status
+endef
+
 signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
 	status=0; \
-	$(call whole_signoff,signoff/$(CONFIG).toml,signoff_closed) || status=1; \
-	for check in $(CLOSED_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	$(call whole_signoff,signoff/$(CONFIG)_recovered.toml,signoff_recovered) || status=1; \
-	for check in $(RECOVERED_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	$(call whole_signoff,signoff/$(CONFIG)_eco.toml,signoff_eco) || status=1; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	for layout in closed recovered eco; do \
+	    $(MAKE) --no-print-directory signoff-$$layout || status=1; \
 	done; exit $$status
+
+signoff-closed: $(RESULTS)/6_route.gds
+	$(call signoff_layout,,signoff_closed,$(CLOSED_CHECKS))
+
+signoff-recovered: $(RESULTS)/7_recover.gds
+	$(call signoff_layout,_recovered,signoff_recovered,$(RECOVERED_CHECKS))
+
+signoff-eco: $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
+	$(call signoff_layout,_eco,signoff_eco,$(ECO_CHECKS))
 
 # the release bars on the ECO layout (release 1.2), after make signoff
 release: $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
 	signoff run signoff/$(CONFIG)_eco.toml --release --out $(BUILD)/release
 
-# functional ECO (release 1.2): the released RTL and testbench stay as they are, and make
-# writes patched copies of both into the build
-ECO = $(BASE_BUILD)/eco
-ECO_RTL = $(ECO)/rtl
-ECO_TB = $(ECO)/tb
-ECO_RTL_PATCH = eco/rtl.patch
-ECO_BENCH_PATCH = eco/bench.patch
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).v
+# the patched copies of the RTL and testbench, named at the top
 
 eco-sources: $(ECO)/sources.sha256
 $(ECO)/sources.sha256: FORCE
