@@ -8,9 +8,10 @@ area and power budgets. Each finding below was shown with a failing case,
 the plan was changed as stated, and a test or a run covers it. Findings
 DR-14 to DR-16 came from a second reading of the plan and the requirements,
 DR-17 to DR-21 from the reading of the 1.2 GHz grade's plan against the
-requirements and the released project, and DR-22 to DR-29 from a reading of
+requirements and the released project, DR-22 to DR-29 from a reading of
 the released RTL against the Interface specification and of the plan of the
-functional ECO of release 1.2 (run record "Functional ECO").
+functional ECO of release 1.2, and DR-30 from the clean ``make signoff`` of
+release 1.2 (run record "Functional ECO").
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +330,15 @@ functional ECO of release 1.2 (run record "Functional ECO").
        each grade and no layer from M7 up.
      - ``make check-eco``; the frozen layers of ``ldpc_decoder_eco`` and
        ``ldpc_decoder_fast_eco``
+   * - DR-30
+     - On an empty ``build/``, ``make signoff`` ran release 1.0's ECO sign-off
+       before the patched copies existed, and it failed on missing files. The
+       Makefile named the patched synthesis as a prerequisite of
+       ``signoff-grade`` and ``release`` above the line that set it, so make
+       read an empty prerequisite. Builds in place and CI, which writes the
+       copies first, did not show it.
+     - medium
+     - The ECO's names are set ahead of every rule, and ``signoff-eco``, now a
+       target of its own, depends on the patched synthesis.
+     - run ``eco_clean`` (the failure) and run ``eco_clean_eco`` (``make
+       signoff-eco`` with ``build/eco/`` removed, ``SIGNOFF PASS``)

@@ -198,6 +198,28 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - 0, sign-off DRC passed
      - 9,160 and 9,163 (sign-off)
+   * - ``eco_clean`` (clean checkout of ``3bb610d``, empty ``build/`` and HOME)
+     - ``make signoff THREADS=8``, 13,171 s: six layouts byte-identical to the runs above,
+       five whole sign-offs ``SIGNOFF PASS`` with records compared, every own check passed;
+       release 1.0's ECO sign-off ``SIGNOFF FAIL`` on missing patched files (Makefile fault)
+     - 43.3, 13.6, 40.3, 19.0, 19.0 (sign-off, func SS: 1.0 closed and recovered, grade
+       closed, recovered and ECO)
+     - 0.0
+     - 2.1, 2.1, 10.4, 10.4, 10.4 (sign-off, FF)
+     - 10 and 1 (closed layouts)
+     - 0 (router), sign-off DRC passed on all six
+     - the layouts of the records, byte-identical DEFs
+   * - ``eco_clean_eco``, ``eco_clean_release``, ``eco_clean_fast_release`` (build of
+       ``eco_clean``, commit ``399b7cc``)
+     - ``make signoff-eco`` with ``build/eco/`` removed, 2,125 s: ``SIGNOFF PASS
+       ldpc_decoder_eco: 30 passed``, record compared, own checks passed; then ``make
+       release`` (874 s) and ``make release GRADE=fast``, ``SIGNOFF PASS``, 30 passed each
+     - 13.6 and 19.0 (sign-off, func SS)
+     - 0.0
+     - 2.1 and 10.4 (sign-off, FF)
+     - no rerouting
+     - 0, sign-off DRC passed
+     - 9,160 and 9,163 (sign-off)
 
 Records
 =======

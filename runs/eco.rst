@@ -343,3 +343,59 @@ CI
 machine, it passed in 653 s (run ``eco_ci``), against 434 to 458 s before release 1.2.
 A first trial of ``af54072`` beside a whole sign-off passed in 1,187 s.
 
+
+Clean ``make signoff`` (runs ``eco_clean`` and ``eco_clean_eco``)
+==================================================================
+
+``make signoff THREADS=8`` on a clean checkout of ``3bb610d``, with an empty ``build/`` and
+HOME, alone on the machine (run ``eco_clean``, 13,171 s), built both grades from
+synthesis. All six DEFs (routed, recovered and ECO, each grade) came out byte-identical to
+those of the runs above. Five whole sign-offs ended ``SIGNOFF PASS`` with their records
+compared, and every own check of both grades passed, the ECO checks among them
+(``check-eco`` 7 of 7 in each grade, ``drc-seeds-eco`` with 11 of 11 changed windows
+checked in each):
+
+::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ldpc_decoder_eco (not signed off): 17 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, goals, record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0's ECO sign-off failed because ``build/eco/`` did not exist yet: every failed
+check names a missing patched file (``there is no file build/eco/rtl/apb_registers.sv``,
+``build/eco/tb/ldpc_tb_pkg.sv``, ``build/eco/synth/ldpc_decoder.v``), and goals and record
+then lacked the figures of those checks. The Makefile named ``ECO_SYNTH_NETLIST`` as a
+prerequisite of ``signoff-grade`` and ``release`` above the line that set it, and make
+reads a rule's prerequisites where the rule stands, so the prerequisite was empty. The
+in-place builds had ``build/eco/`` from ``make eco-sources``, and CI runs that target
+itself, so neither showed it. The ECO checks after that sign-off wrote the patched copies,
+which is why the grade's ECO sign-off, later in the same run, passed.
+
+Commit ``399b7cc`` sets the ECO names ahead of every rule and splits ``signoff-grade``
+into ``signoff-closed``, ``signoff-recovered`` and ``signoff-eco``. On the same clean build,
+with ``build/eco/`` removed, ``make signoff-eco THREADS=8`` at ``399b7cc`` with an empty HOME
+(run ``eco_clean_eco``) first wrote the patched copies and synthesized them, rebuilt no
+stage of the layout, and then ended::
+
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run took 2,125 s and exited 0. Its own checks passed: ``check-eco`` 7 of 7,
+``equivalence-eco`` EQUIVALENT, ``eco-reproduce`` with the directed run's ``BENCH FAIL: 8
+errors, first at cycle 7539: held request, sreq_ready in X`` and the other eleven runs
+passing, ``check-handoff`` 805 passed (largest gap 0.69 ps), ``check-handoff-sdc`` 2,647
+and 2,655 passed, both self-tests failing on their bad inputs, ``check-eco-lef``
+byte-identical, and ``drc-seeds-eco`` with 11 of 11 changed windows checked. The figures of
+both ECO sign-offs equal those of ``eco_record`` and ``eco_fast_record``: setup +13.6 and
++19.0 ps at SS, hold +2.1 and +10.4 ps at FF, 72.7 and 77.2 mW.
+
+On that build at ``399b7cc``, ``make release`` (run ``eco_clean_release``, 874 s) and
+``make release GRADE=fast`` (run ``eco_clean_fast_release``, 847 s) ended::
+
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A whole ``make signoff`` of ``399b7cc`` from an empty ``build/`` was not run; it would take
+about 13,200 s.
