@@ -340,5 +340,7 @@ release 1.2 (run record "Functional ECO").
      - medium
      - The ECO's names are set ahead of every rule, and ``signoff-eco``, now a
        target of its own, depends on the patched synthesis.
-     - run ``eco_clean`` (the failure) and run ``eco_clean_eco`` (``make
-       signoff-eco`` with ``build/eco/`` removed, ``SIGNOFF PASS``)
+     - run ``eco_clean`` (the failure), run ``eco_clean_eco`` (``make
+       signoff-eco`` with ``build/eco/`` removed, ``SIGNOFF PASS``) and run
+       ``eco_clean_whole`` (one clean ``make signoff``, all six sign-offs
+       ``SIGNOFF PASS``)

@@ -220,6 +220,19 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - 0, sign-off DRC passed
      - 9,160 and 9,163 (sign-off)
+   * - ``eco_clean_whole``, ``eco_clean_whole_release``, ``eco_clean_whole_fast_release``
+       (clean checkout of ``48c9429``, empty ``build/`` and HOME)
+     - ``make signoff THREADS=8``, 11,709 s, exit 0: six layouts byte-identical to the
+       runs above, all six whole sign-offs ``SIGNOFF PASS`` with records compared, every
+       own check passed; then ``make release`` (818 s) and ``make release GRADE=fast``
+       (815 s), ``SIGNOFF PASS``, 30 passed each
+     - 43.3, 13.6, 13.6, 40.3, 19.0, 19.0 (sign-off, func SS: closed, recovered and ECO of
+       1.0, then of the grade)
+     - 0.0
+     - 2.1, 2.1, 2.1, 10.4, 10.4, 10.4 (sign-off, FF)
+     - 10 and 1 (closed layouts)
+     - 0 (router), sign-off DRC passed on all six
+     - the layouts of the records, byte-identical DEFs
 
 Records
 =======

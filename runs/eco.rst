@@ -397,5 +397,76 @@ On that build at ``399b7cc``, ``make release`` (run ``eco_clean_release``, 874 s
     SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-A whole ``make signoff`` of ``399b7cc`` from an empty ``build/`` was not run; it would take
-about 13,200 s.
+Whole clean ``make signoff`` of the fixed Makefile (run ``eco_clean_whole``)
+============================================================================
+
+``make signoff THREADS=8`` on a clean checkout of ``48c9429`` (the Makefile of ``399b7cc``
+and its records), with an empty ``build/`` and HOME, alone on the machine (run
+``eco_clean_whole``), exited 0 in 11,709 s. The patched copies were written and
+synthesized before release 1.0's ECO sign-off. All six DEFs (``6_route.def``,
+``7_recover.def`` and ``8_eco.def`` of each grade) are byte-identical (``cmp``) to those of
+the record runs, and all six whole sign-offs ended ``SIGNOFF PASS`` with their records
+compared (record 17 of 17 items in each)::
+
+    SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sign-off figures, from the ``figures:`` line of each sign-off log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, func SS (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Cell area (um2)
+   * - ``ldpc_decoder``
+     - +43.3
+     - +2.1
+     - 73.0
+     - 9,160.3
+   * - ``ldpc_decoder_recovered``
+     - +13.6
+     - +2.1
+     - 72.7
+     - 9,160.3
+   * - ``ldpc_decoder_eco``
+     - +13.6
+     - +2.1
+     - 72.7
+     - 9,160.5
+   * - ``ldpc_decoder_fast``
+     - +40.3
+     - +10.4
+     - 77.4
+     - 9,162.7
+   * - ``ldpc_decoder_fast_recovered``
+     - +19.0
+     - +10.4
+     - 77.2
+     - 9,162.7
+   * - ``ldpc_decoder_fast_eco``
+     - +19.0
+     - +10.4
+     - 77.2
+     - 9,162.9
+
+Every own check of both grades passed: ``check-eco`` 7 of 7 and ``drc-seeds-eco`` with 11
+of 11 changed windows checked in each grade, ``check-handoff`` 805 passed and
+``check-handoff-sdc`` 2,647 and 2,655 passed in each grade, with every self-test failing
+on its bad input, ``equivalence-eco`` EQUIVALENT and ``check-eco-lef`` byte-identical to
+release 1.0's LEF in each grade, and ``eco-reproduce`` with the directed run ending
+``BENCH FAIL: 8 errors, first at cycle 7539: held request, sreq_ready in X`` (cycle 7595 in
+the grade) and the other eleven runs passing.
+
+On that build, at the same commit and with an empty HOME, ``make release`` (run
+``eco_clean_whole_release``, 818 s) and ``make release GRADE=fast`` (run
+``eco_clean_whole_fast_release``, 815 s) ended::
+
+    SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
