@@ -62,7 +62,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed
+    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed check-release-layouts drc-seeds-handoff
 all: ci-flow
 
 # stage inputs by content
@@ -614,6 +614,11 @@ drc-seeds-eco: $(RESULTS)/8_eco.gds check-eco
 drc-seeds-eco-run:
 	$(call drc_seeds,$(CONFIG)_eco,drc_eco_seed,drc_windows_eco,--changed $(REPORTS)/eco_changed.txt)
 
+# the draws that release 1.0's recovered layout had, on the hand-off GDS of the ECO, outside
+# make signoff
+drc-seeds-handoff: $(RESULTS)/8_eco.gds check-eco
+	$(call drc_seeds,$(CONFIG)_eco,drc_handoff_seed,drc_windows_handoff,--changed $(REPORTS)/eco_changed.txt)
+
 equivalence-eco: $(RESULTS)/8_eco.odb $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/8_eco.v \
 	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_eco RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH_DIR)
@@ -753,6 +758,13 @@ check-handoff-selftest: $(HANDOFF_VIEWS)
 	grep -m 1 "MISS  timing ff: .* early clock-to-output" $(HANDOFF_SELFTEST)/check.log
 	grep -m 1 "MISS  timing shift_ff: " $(HANDOFF_SELFTEST)/check.log
 	grep "check_handoff:" $(HANDOFF_SELFTEST)/check.log
+
+# releases 1.0 to 1.2 rebuilt from their scripts, and their six DEFs against the recorded sums
+RELEASE_LAYOUT_SUMS = runs/release_layouts.sha256
+check-release-layouts:
+	$(MAKE) --no-print-directory GRADE= OUTLINE= eco
+	$(MAKE) --no-print-directory GRADE=fast OUTLINE= eco
+	sha256sum --strict -c $(RELEASE_LAYOUT_SUMS)
 
 clean:
 	rm -rf $(BUILD)/synth $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(BUILD)/equivalence $(BUILD)/early $(DFT) \
