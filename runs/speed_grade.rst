@@ -122,7 +122,7 @@ along its longer side until it fits. It is 60 um in the grade (``flow/grade_fast
 the tree's buffer distance) and off in release 1.0, whose layouts stay byte-identical.
 
 Closed layout (runs ``grade_closed`` and ``grade_record``)
-=========================================================
+==========================================================
 
 With ``port_group_span`` at 60 um the last ingest group became three of 12, 6 and 6
 registers, and the flow reached +10.9 ps of setup on its own extraction, 1 track of final
