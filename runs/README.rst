@@ -271,8 +271,8 @@ Records
   and the own checks of the recovered block on bad inputs.
 * ``speed_grade.rst``: the 1.2 GHz grade at 833 ps: its one setting, the budget basis from
   release 1.0's paths, the synthesis trial, the placed trial by class, the first route's
-  clock slew and its fix, the closed and recovered layouts, how the flip loop closed, and
-  the grade's views.
+  clock slew and its fix, the closed and recovered layouts, how the flip loop closed,
+  the grade's views, its clean sign-off and release, and what stays open or unchecked.
 * ``eco.rst``: the functional ECO of release 1.2 on both grades: the fault on the released
   RTL, the fix, the cone and the two gates, the timing before and after, what changed, the
   trials that were not kept, the sign-off runs, the DRC of the changed windows and the

@@ -136,6 +136,11 @@ What changed (``make check-eco``, the same in sign-off's frozen figures):
      - see "Views"
      - see "Views"
 
+Sign-off's frozen check holds the ports, pins and pin order, the outline, the placement of
+every start cell, the clock tree and the layers from M7 up (with V0 and V6) against the
+recovered layout, and it passed 13 of 13 items in both grades (section "Sign-off" below).
+So the ECO leaves the clock tree, the pins and every layer from M7 up as they were.
+
 Worst slack by corner, one session a corner (``make eco-timing``, own check), recovered
 against ECO layout:
 
@@ -200,8 +205,9 @@ mutant on the new term.
 Sign-off (runs ``eco_record`` and ``eco_fast_record``)
 ======================================================
 
-Each ECO configuration was run whole with ``--record`` on its built layout, and the rows
-were committed to ``runs/signoff.csv``.
+The ECO layouts were built by the flow of commit ``54d0ddb``, and no later commit changes
+a layout. Each ECO configuration was run whole with ``--record`` on its built layout, and
+the rows were committed to ``runs/signoff.csv`` in ``1d2a86e``.
 
 ::
 
@@ -231,6 +237,11 @@ were committed to ``runs/signoff.csv``.
      - 72.7 mW
      - 77.2 mW
      - 77.2 mW
+   * - Throughput at four iterations (bench, workload)
+     - 24,582 Mb/s, 656 cycles a codeword
+     - 24,582 Mb/s, 656 cycles a codeword
+     - 26,235 Mb/s, 656 cycles a codeword
+     - 26,235 Mb/s, 656 cycles a codeword
    * - Clock skew, port skew
      - 29.6, 15.4 ps
      - 29.6, 15.4 ps

@@ -166,8 +166,8 @@ signoff/ldpc_decoder_fast.toml --record`` on this layout (run ``grade_record``):
      - 0.89% (6.3 mV)
      - 0.83% (5.8 mV)
    * - Throughput at four iterations
-     - 24,582 Mb/s
-     - 26,235 Mb/s (goal 26,200)
+     - 24,582 Mb/s, 656 cycles a codeword
+     - 26,235 Mb/s (goal 26,200), 656 cycles a codeword
 
 The grade's own checks on this layout all passed: clock-network slew and skew, hold
 buffers by class, SLVT share, the routed floorplan (1,543 items), the placed floorplan
@@ -219,6 +219,9 @@ RVT, 838 SLVT to LVT) in ten rounds, with no new limit violation, and ``signoff 
 signoff/ldpc_decoder_fast_recovered.toml --record`` (run ``grade_recovered_record``)::
 
     SIGNOFF PASS ldpc_decoder_fast_recovered: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rows of runs ``grade_record`` and ``grade_recovered_record`` were committed to
+``runs/signoff.csv`` in ``f8fd60d``, and the clean run below compares against them.
 
 .. list-table::
    :header-rows: 1
@@ -280,8 +283,10 @@ A search for 889 as a period or bound, after the runs above:
 Clean sign-off of both grades (run ``grades_clean``)
 ====================================================
 
-``make signoff THREADS=8`` on a clean checkout of commit ``e5234f3``, with an empty
-``build/`` and HOME, exited 0 after 8,289 s on 15 cores. It built release 1.0 and then the
+The grade's layouts are those of the flow of commit ``17ccdff``, the recovery's slew
+margin above, and no later commit changes a layout. ``make signoff THREADS=8`` on a clean
+checkout of commit ``e5234f3``, with an empty ``build/`` and HOME, exited 0 after 8,289 s
+on 15 cores. It built release 1.0 and then the
 grade from synthesis::
 
     SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -302,3 +307,23 @@ Release 1.1 (run ``grade_release``)
 ``make release GRADE=fast`` on the build of run ``grades_clean`` (919 s)::
 
     SIGNOFF PASS ldpc_decoder_fast_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Open
+====
+
+The placed WNS of ``make GRADE=fast ci-flow`` is -66.7 ps (TNS -1,050.9 ps, 90 endpoints,
+run ``grade_placed``), past 5% of the period (-41.7 ps). The misses are in the classes of
+release 1.0's placed misses (SRAM write ports 36, P stage 29), with 7 flip-loop endpoints
+at -17.9 ps. The routed grade meets setup with +40.3 ps at sign-off.
+
+The final global route of the grade keeps 1 track of overflow on 1 gcell edge, within the
+row ``groute_overflow`` of ``signoff/pending``.
+
+Not checked
+===========
+
+The grade's DRC on its closed and recovered layouts is the sign-off's own draw of 90 of
+the 450 windows on each. ``make GRADE=fast drc-seeds`` and ``make GRADE=fast
+drc-seeds-recovered`` draw more windows, but they were not run, and ``make signoff``
+leaves them out for the grade. The draws on the grade's ECO layout are in the run record
+"Functional ECO" (run ``eco_drc``).
