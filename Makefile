@@ -1,5 +1,4 @@
 DESIGN := ldpc_decoder
-RTL_DIR ?= rtl
 THREADS ?= 8
 
 # speed grade: empty for release 1.0 at 889 ps, or the name of a folder of constraints/ that
@@ -7,12 +6,27 @@ THREADS ?= 8
 # own, from release 1.0's synthesized netlist, and names its configurations and views after
 # itself.
 GRADE ?=
+
+# outline: empty for release 1.0's die with the eFuse keep-out, or the name of a derivative
+# whose flow/outline_NAME.tcl sets its die, keep-out and macro row (rectangle: release 2.0).
+# A derivative is laid out from release 1.2's patched RTL at 889 ps, in a folder of its own,
+# and makes no ECO layout, since its netlist carries the fix.
+OUTLINE ?=
+$(if $(and $(GRADE),$(OUTLINE)),$(error an outline is laid out at 889 ps: give GRADE or OUTLINE, not both))
+OUTLINE_FILE := $(if $(OUTLINE),flow/outline_$(OUTLINE).tcl)
+$(if $(OUTLINE),$(if $(wildcard $(OUTLINE_FILE)),,$(error outline '$(OUTLINE)': $(OUTLINE_FILE) is missing)))
+
+# a trial of one of the outline's candidate macro rows, in a folder of its own
+ROW ?=
+export FLOW_ROW := $(ROW)
+
 BASE_BUILD := build
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-BUILD := $(BASE_BUILD)$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE))
+BUILD := $(BASE_BUILD)$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))$(if $(ROW),_row_$(ROW))
 CONSTRAINTS := constraints$(if $(GRADE),/$(GRADE))
 CONFIG := $(DESIGN)$(GRADE_SUFFIX)
 VIEW := $(DESIGN)$(GRADE_SUFFIX)
+RTL_DIR ?= $(if $(OUTLINE),$(ECO_RTL),rtl)
 $(if $(wildcard $(CONSTRAINTS)/grade.sdc),,$(error grade '$(GRADE)': $(CONSTRAINTS)/grade.sdc is missing))
 grade_figure = $(shell sed -n 's/^set $(1) //p' $(CONSTRAINTS)/grade.sdc)
 CORE_PERIOD_PS := $(call grade_figure,core_period)
@@ -24,13 +38,13 @@ FUNC_SDC = $(CONSTRAINTS)/func.sdc
 # the integration SDC is no stage's input, since only the hand-off views read it
 SDC_FILES = $(filter-out $(CONSTRAINTS)/integration.sdc,$(sort $(wildcard $(CONSTRAINTS)/*.sdc)))
 
-SYNTH_DIR = $(BASE_BUILD)/synth
+SYNTH_DIR = $(if $(OUTLINE),$(ECO_SYNTH_DIR),$(BASE_BUILD)/synth)
 RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_LOG = $(BASE_BUILD)/logs/1_synth.log
+SYNTH_LOG = $(BASE_BUILD)/logs/1_synth$(if $(OUTLINE),_eco).log
 
 # functional ECO (release 1.2): the released RTL and testbench stay as they are, and make
 # writes patched copies of both into the build. These names are set ahead of every rule,
@@ -50,8 +64,8 @@ include tools/tools.mk
 include tools/activity.mk
 include tools/eco.mk
 
-FLOW_COMMON = flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) flow/liberty.tcl flow/liberty_files.tcl flow/lefs.tcl \
-    $(SDC_FILES) $(TOOL_FILES)
+FLOW_COMMON = flow/settings.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl) $(OUTLINE_FILE) flow/liberty.tcl flow/liberty_files.tcl \
+    flow/lefs.tcl $(SDC_FILES) $(TOOL_FILES)
 STAMP = python3 flow/stamp.py
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -62,7 +76,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed check-release-layouts drc-seeds-handoff
+    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed check-release-layouts drc-seeds-handoff net-cut locked-bench equivalence-recovered
 all: ci-flow
 
 # stage inputs by content
@@ -89,17 +103,18 @@ $(STAMPS)/recover_gds.sha256: $(RESULTS)/7_recover.odb FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(OUTLINE),)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_LOG))
 	python3 flow/cell_mix.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/vt_mix.rpt
-else
+else ifneq ($(GRADE),)
 # A grade starts from release 1.0's netlist, which its own rule builds or finds current.
 $(SYNTH_NETLIST): FORCE
 	$(MAKE) --no-print-directory GRADE= synth
 endif
+# an outline's netlist is the patched synthesis, made by the rule of eco-synth
 
 # a synthesis against the grade's period, used only to show its starting utilization in
 # the frozen core: the floorplan stops on a netlist that fills more than start_utilization
@@ -191,26 +206,32 @@ check-messages: $(RESULTS)/3_place.odb
 	$(call check_messages,$(SYNTH_LOG) $(LOGS)/2_floorplan.log $(LOGS)/3_scan.log $(LOGS)/4_place.log \
 	    $(REPORTS)/check_setup.rpt)
 
+FLOW_SETTINGS = flow/settings.tcl $(OUTLINE_FILE)
+check_floorplan = python3 flow/check_floorplan.py --def $(1) --settings $(FLOW_SETTINGS) \
+    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST)
 check-floorplan: $(RESULTS)/3_place.odb
-	python3 flow/check_floorplan.py --def $(RESULTS)/3_place.def --settings flow/settings.tcl \
-	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST)
+	$(call check_floorplan,$(RESULTS)/3_place.def)
 
-# the floorplan check must fail on a macro turned away from its channel and on another die
+# the floorplan check must fail on a macro turned away from its channel, on another die, and
+# on a keep-out that the outline does not have or a blockage missing from the one it has
+FLIPPED_MACRO = u_slot0.u_decision.u_macro
+WIDER_DIE = $(shell awk 'BEGIN { printf "%.3f x %.3f", $(DIE_WIDTH) + 0.54, $(DIE_HEIGHT) }')
 check-floorplan-selftest: $(RESULTS)/3_place.odb
 	mkdir -p $(BUILD)/selftest
-	sed 's/\(- u_slot0.u_decision.u_macro fakeram7_64x256 + [A-Z]* ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
+	awk '$$1 == "-" && $$2 == "$(FLIPPED_MACRO)" { $$(NF - 1) = ($$(NF - 1) == "FN" ? "N" : "FN") } { print }' \
 	    $(RESULTS)/3_place.def > $(BUILD)/selftest/flipped.def
 	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/flipped.def
-	! python3 flow/check_floorplan.py --def $(BUILD)/selftest/flipped.def --settings flow/settings.tcl \
-	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST) \
-	    > $(BUILD)/selftest/flipped.log 2>&1
-	grep -q "MISS  macros: u_slot0.u_decision.u_macro faces its channel" $(BUILD)/selftest/flipped.log
-	sed 's/^DIEAREA ( 0 0 ) ( 299700 149850 ) ;/DIEAREA ( 0 0 ) ( 300240 149850 ) ;/' $(RESULTS)/3_place.def > $(BUILD)/selftest/wider.def
+	! $(call check_floorplan,$(BUILD)/selftest/flipped.def) > $(BUILD)/selftest/flipped.log 2>&1
+	grep -q "MISS  macros: $(FLIPPED_MACRO) faces its channel" $(BUILD)/selftest/flipped.log
+	awk '$$1 == "DIEAREA" { $$7 += 540 } { print }' $(RESULTS)/3_place.def > $(BUILD)/selftest/wider.def
 	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/wider.def
-	! python3 flow/check_floorplan.py --def $(BUILD)/selftest/wider.def --settings flow/settings.tcl \
-	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/3_place.v --start-netlist $(SYNTH_NETLIST) \
-	    > $(BUILD)/selftest/wider.log 2>&1
-	grep -q "MISS  outline: die 300.240 x 149.850 um, frozen at 299.700 x 149.850 um" $(BUILD)/selftest/wider.log
+	! $(call check_floorplan,$(BUILD)/selftest/wider.def) > $(BUILD)/selftest/wider.log 2>&1
+	grep -q "MISS  outline: die $(WIDER_DIE) um, frozen at $(DIE_WIDTH) x $(DIE_HEIGHT) um" $(BUILD)/selftest/wider.log
+	python3 flow/check_floorplan.py --toggle-keepout $(RESULTS)/3_place.def --settings $(FLOW_SETTINGS) \
+	    > $(BUILD)/selftest/keepout.def
+	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/keepout.def
+	! $(call check_floorplan,$(BUILD)/selftest/keepout.def) > $(BUILD)/selftest/keepout.log 2>&1
+	grep -q "MISS  keep-out: " $(BUILD)/selftest/keepout.log
 
 # worst setup paths by class at SS: placed with ideal clocks, and routed on the flow's extraction
 path-classes: $(RESULTS)/3_place.odb flow/path_classes.tcl
@@ -222,6 +243,12 @@ path-classes-routed: $(RESULTS)/6_route.spef flow/path_classes.tcl
 	env CLASS_DB=$(RESULTS)/6_route.odb CLASS_SPEF=$(RESULTS)/6_route.spef CLASS_REPORT=$(REPORTS)/path_classes_routed.rpt \
 	    $(call layout,flow/path_classes.tcl,$(LOGS)/11_path_classes.log) || { tail -5 $(LOGS)/11_path_classes.log; exit 1; }
 	cat $(REPORTS)/path_classes_routed.rpt
+
+# nets across the band at each macro column, to compare macro rows at placement
+net-cut: $(RESULTS)/3_place.odb flow/net_cut.tcl
+	env CUT_DB=$(RESULTS)/3_place.odb CUT_REPORT=$(REPORTS)/net_cut.rpt \
+	    $(call layout,flow/net_cut.tcl,$(LOGS)/5_net_cut.log) || { tail -5 $(LOGS)/5_net_cut.log; exit 1; }
+	cat $(REPORTS)/net_cut.rpt
 
 summary: $(RESULTS)/3_place.odb
 	python3 flow/summarize.py $(REPORTS) $(SYNTH_DIR) $(LOGS)/4_place.log | tee $(REPORTS)/summary.txt
@@ -237,6 +264,11 @@ $(BUILD)/equivalence/run.log: $(RESULTS)/3_place.odb
 equivalence-routed: $(RESULTS)/6_route.odb
 	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/6_route.v \
 	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_routed
+
+# and the recovered one of an outline, whose views are made from it
+equivalence-recovered: $(RESULTS)/7_recover.odb
+	$(MAKE) --no-print-directory equivalence-netlist EQUIV_NETLIST=$(RESULTS)/7_recover.v \
+	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_recovered
 
 equivalence-netlist:
 	test -n "$(EQUIV_NETLIST)"
@@ -383,7 +415,7 @@ check-grade-pins-selftest: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
 	grep "MISS  pins: pin apb_clk shapes differ" $(BUILD)/selftest/moved_pin.log
 
 check-routed-floorplan: $(RESULTS)/6_route.odb
-	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings flow/settings.tcl \
+	python3 flow/check_floorplan.py --routed --def $(RESULTS)/6_route.def --settings $(FLOW_SETTINGS) \
 	    --chains $(REPORTS)/scan_chains.rpt --netlist $(RESULTS)/6_route.v --start-netlist $(SYNTH_NETLIST) \
 	    > $(REPORTS)/routed_floorplan.rpt; status=$$?; grep -E "MISS|passed" $(REPORTS)/routed_floorplan.rpt; exit $$status
 
@@ -410,11 +442,12 @@ for seed in $(DRC_SEEDS); do echo "seed $$seed: $$(tail -1 $(LOGS)/$(2)$$seed.lo
     grep -q "^PASS  drc" $(LOGS)/$(2)$$seed.log || status=1; done; exit $$status
 $(KLAYOUT_PYTHON) flow/drc_windows.py --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
     --def $(RESULTS)/$(if $(4),8_eco,6_route).def --macro $(MACRO) --macro-lef $(PLATFORM_DIR)/lef/$(MACRO).lef \
-    --keepout $(DIE_WIDTH_MINUS_KEEPOUT) $(DIE_HEIGHT_MINUS_KEEPOUT) $(DIE_WIDTH) $(DIE_HEIGHT) \
+    $(if $(filter 0 0.0 0.000,$(call setting,keepout_side)),--no-keepout,--keepout $(DIE_WIDTH_MINUS_KEEPOUT) \
+        $(DIE_HEIGHT_MINUS_KEEPOUT) $(DIE_WIDTH) $(DIE_HEIGHT)) \
     $(BASE_BUILD)/signoff/$(1)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/$(2)$(seed)/drc) $(4) > $(REPORTS)/$(3).rpt; \
     status=$$?; cat $(REPORTS)/$(3).rpt; exit $$status
 endef
-setting = $(shell sed -n 's/^set $(1) //p' flow/settings.tcl)
+setting = $(shell sed -n 's/^set $(1) //p' $(FLOW_SETTINGS) | tail -1)
 DIE_WIDTH = $(call setting,die_width)
 DIE_HEIGHT = $(call setting,die_height)
 MACRO = $(call setting,macro_master)
@@ -440,22 +473,34 @@ signoff run $(1) > $(LOGS)/$(2).log 2>&1; grep -E "^(PASS|FAIL|OPEN|N/A) " $(LOG
     tail -1 $(LOGS)/$(2).log | grep -q "^SIGNOFF PASS"
 endef
 
-# make signoff signs off release 1.0 and then every speed grade, each in a make of its own
+# make signoff signs off release 1.0, every speed grade and every outline, each in a make of its own
 GRADES = fast
+OUTLINES = rectangle
 
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(OUTLINE),)
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	for grade in $(GRADES); do \
 	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || { echo "grade $$grade failed"; status=1; }; \
+	done; \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-grade || { echo "outline $$outline failed"; status=1; }; \
 	done; exit $$status
-else
+else ifneq ($(GRADE),)
 signoff: signoff-grade
 # A grade keeps release 1.0's outline and pins. Its DRC is the sign-off's own draw of 90
 # windows on each layout; make GRADE=fast drc-seeds and drc-seeds-recovered draw more.
 CLOSED_CHECKS := $(filter-out drc-seeds,$(CLOSED_CHECKS)) check-grade-pins check-grade-pins-selftest
 RECOVERED_CHECKS := $(filter-out drc-seeds-recovered,$(RECOVERED_CHECKS))
+else
+signoff: signoff-grade
+# An outline hands off its recovered layout and has no ECO layout. Its DRC in make signoff is
+# the sign-off's own draw on each layout; make OUTLINE=rectangle drc-seeds-recovered draws more
+# on the hand-off GDS.
+CLOSED_CHECKS := $(filter-out drc-seeds,$(CLOSED_CHECKS)) locked-bench
+RECOVERED_CHECKS := $(filter-out drc-seeds-recovered,$(RECOVERED_CHECKS)) equivalence-recovered handoff \
+    check-handoff-selftest check-handoff-sdc-selftest
 endif
 
 # one layout's whole sign-off and then its own checks; every check runs, and any miss fails
@@ -467,9 +512,10 @@ for check in $(3); do \
 done; exit $$status
 endef
 
-signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
+LAYOUTS = closed recovered $(if $(OUTLINE),,eco)
+signoff-grade: $(RESULTS)/6_route.gds $(RESULTS)/7_recover.gds $(if $(OUTLINE),,$(RESULTS)/8_eco.gds) $(ECO_SYNTH_NETLIST)
 	status=0; \
-	for layout in closed recovered eco; do \
+	for layout in $(LAYOUTS); do \
 	    $(MAKE) --no-print-directory signoff-$$layout || status=1; \
 	done; exit $$status
 
@@ -482,9 +528,11 @@ signoff-recovered: $(RESULTS)/7_recover.gds
 signoff-eco: $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
 	$(call signoff_layout,_eco,signoff_eco,$(ECO_CHECKS))
 
-# the release bars on the ECO layout (release 1.2), after make signoff
-release: $(RESULTS)/8_eco.gds $(ECO_SYNTH_NETLIST)
-	signoff run signoff/$(CONFIG)_eco.toml --release --out $(BUILD)/release
+# the release bars on the ECO layout (release 1.2), or an outline's recovered layout (release
+# 2.0), after make signoff
+RELEASE_LAYOUT = $(if $(OUTLINE),recovered,eco)
+release: $(RESULTS)/$(if $(OUTLINE),7_recover,8_eco).gds $(ECO_SYNTH_NETLIST)
+	signoff run signoff/$(CONFIG)_$(RELEASE_LAYOUT).toml --release --out $(BUILD)/release
 
 # the patched copies of the RTL and testbench, named at the top
 
@@ -500,9 +548,9 @@ $(ECO)/sources.sha256: FORCE
 
 # the patched RTL synthesized as release 1.0's was, the reference of the ECO's netlist
 eco-synth: $(ECO_SYNTH_NETLIST)
-$(ECO_SYNTH_NETLIST): $(ECO)/sources.sha256 $(FLOW_COMMON) tools/synth.tcl
+$(ECO_SYNTH_NETLIST): $(ECO)/sources.sha256 $(filter-out $(OUTLINE_FILE),$(FLOW_COMMON)) tools/synth.tcl
 	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) $(BASE_BUILD)/logs
-	$(MAKE) --no-print-directory GRADE= eco-synth-run RTL_DIR=$(ECO_RTL)
+	$(MAKE) --no-print-directory GRADE= OUTLINE= eco-synth-run RTL_DIR=$(ECO_RTL)
 
 eco-synth-run:
 	$(call synthesize,$(ECO_SYNTH_DIR),$(BASE_BUILD)/logs/1_synth_eco.log)
@@ -527,6 +575,19 @@ eco-reproduce: $(ECO)/sources.sha256
 	            || { echo "MISS  $$plusargs fails on the released RTL"; status=1; }; \
 	    fi; \
 	done < $(ECO_REPRODUCE).runs; exit $$status
+
+# the locked testbench on the patched RTL, which an outline lays out: every run must pass
+LOCKED_BENCH = $(BUILD)/locked_bench
+locked-bench: $(ECO)/sources.sha256
+	mkdir -p $(LOCKED_BENCH)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(LOCKED_BENCH).runs
+	$(call bench_runs,$(LOCKED_BENCH),$(ECO_RTL),$(wildcard $(ECO_RTL)/*.sv) $(CELL_MODELS) $(SRAM_MODEL) $(BENCH_FILES),\
+	    $(LOCKED_BENCH).runs,$(CORE_PERIOD_NS))
+	status=0; number=0; while read -r plusargs; do number=$$((number + 1)); \
+	    verdict=$$(grep -h -m 1 "^BENCH " $(LOCKED_BENCH)/run_$$number.log | cut -c1-200); echo "$$plusargs: $$verdict"; \
+	    grep -q "^BENCH PASS" $(LOCKED_BENCH)/run_$$number.log && ! grep -q "^BENCH FAIL" $(LOCKED_BENCH)/run_$$number.log \
+	        || { echo "MISS  $$plusargs fails on the patched RTL"; status=1; }; \
+	done < $(LOCKED_BENCH).runs; exit $$status
 
 # the ECO on the recovered layout: the cone of the patch, placed in free sites and routed
 $(STAMPS)/eco.sha256: $(RESULTS)/7_recover.odb FORCE
@@ -624,7 +685,7 @@ equivalence-eco: $(RESULTS)/8_eco.odb $(ECO_SYNTH_NETLIST)
 	    EQUIV_DIR=$(realpath $(BUILD))/equivalence_eco RTL_DIR=$(ECO_RTL) SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # hand-off views of the final layout
-HANDOFF_STAGE ?= 8_eco
+HANDOFF_STAGE ?= $(if $(OUTLINE),7_recover,8_eco)
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
@@ -640,14 +701,14 @@ handoff: $(HANDOFF_VIEWS) handoff-report check-handoff check-handoff-sdc
 
 # the Vt mix of both layouts and the leakage before and after on one workload, which go
 # with the views; each part is an own check's report and fails with it
-handoff-report: check-vt-share check-vt-mix check-vt-mix-eco check-leakage
+handoff-report: check-vt-share check-vt-mix $(if $(OUTLINE),,check-vt-mix-eco) check-leakage
 	mkdir -p $(HANDOFF)
-	{ echo "Vt mix and leakage of $(DESIGN)$(if $(GRADE), (speed grade $(GRADE)),) at $(CORE_PERIOD_PS) ps, written by make handoff"; \
+	{ echo "Vt mix and leakage of $(DESIGN)$(if $(GRADE), (speed grade $(GRADE)),)$(if $(OUTLINE), ($(OUTLINE) outline),) at $(CORE_PERIOD_PS) ps, written by make handoff"; \
 	  echo "from the reports of"; \
-	  echo "check-vt-share, check-vt-mix, check-vt-mix-eco and check-leakage"; echo; \
+	  echo "check-vt-share, check-vt-mix$(if $(OUTLINE),,$(comma) check-vt-mix-eco) and check-leakage"; echo; \
 	  echo "Vt mix of the closed layout (6_route), cells by flavour"; cat $(REPORTS)/vt_share.rpt; echo; \
-	  echo "Vt mix of the recovered layout (7_recover)"; cat $(REPORTS)/vt_mix_recovered.rpt; echo; \
-	  echo "Vt mix of the ECO layout ($(HANDOFF_STAGE)), from which the views are made"; cat $(REPORTS)/vt_mix_eco.rpt; echo; \
+	  echo "Vt mix of the recovered layout (7_recover)$(if $(OUTLINE),$(comma) from which the views are made)"; cat $(REPORTS)/vt_mix_recovered.rpt; echo; \
+	  $(if $(OUTLINE),,echo "Vt mix of the ECO layout ($(HANDOFF_STAGE))$(comma) from which the views are made"; cat $(REPORTS)/vt_mix_eco.rpt; echo;) \
 	  echo "Leakage and power at TT on the workload's activity, closed and recovered"; cat $(REPORTS)/leakage.rpt; \
 	} > $(HANDOFF_REPORT)
 

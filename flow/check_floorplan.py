@@ -9,8 +9,7 @@ import sys
 
 FLOP = re.compile(r"^(SDFH|DFFHQN)x\d_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|INV|HB|CKINV)\w*_ASAP7_75t_")
-PLANES = ["u_decision", "u_hard", "u_weight1", "u_weight0"]
-FACING = {"u_decision": "FN", "u_hard": "N", "u_weight1": "FN", "u_weight0": "N"}
+ORIENTS = {"R0": "N", "MY": "FN"}
 SIDES = [
     ("ingest", r"ing_axis_", "west"),
     ("egress", r"egr_axis_", "east"),
@@ -22,14 +21,45 @@ SIDES = [
 ]
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-        if match:
-            value = match.group(2).strip("{}")
-            settings[match.group(1)] = re.sub(r"\$(\w+)", lambda name: settings[name.group(1)], value)
+    for path in paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                value = match.group(2).strip("{}")
+                settings[match.group(1)] = re.sub(r"\$(\w+)", lambda name: settings[name.group(1)], value)
     return settings
+
+
+def keepout_square(settings, width, height, dbu):
+    """The keep-out of the settings, or for an outline without one the square that it would take."""
+    side = round(float(settings["keepout_side"]) * dbu)
+    if side == 0:
+        row = round(float(settings["row_height"]) * dbu)
+        side = -(-height // 3 // row) * row
+    return (width - side, height - side, width, height)
+
+
+def toggle_keepout(path, settings):
+    """A copy of a DEF with the keep-out's blockages taken out, or put in where it has none."""
+    text = pathlib.Path(path).read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    width, height = (int(value) for value in re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text).groups())
+    box = "RECT ( %d %d ) ( %d %d )" % keepout_square(settings, width, height, dbu)
+    match = re.search(r"^BLOCKAGES (\d+) ;\n(.*?)^END BLOCKAGES\n", text, re.S | re.M)
+    if float(settings["keepout_side"]) > 0:
+        if not match:
+            raise SystemExit("check_floorplan: the DEF has no BLOCKAGES section")
+        kept = [line for line in match.group(2).splitlines(True) if "PLACEMENT" not in line]
+        section = f"BLOCKAGES {len(kept)} ;\n" + "".join(kept) + "END BLOCKAGES\n"
+        return text[:match.start()] + section + text[match.end():]
+    added = [f"    - PLACEMENT {box} ;\n", f"    - LAYER M4 {box} ;\n"]
+    if match:
+        lines = match.group(2).splitlines(True) + added
+        return text[:match.start()] + f"BLOCKAGES {len(lines)} ;\n" + "".join(lines) + "END BLOCKAGES\n" + text[match.end():]
+    at = text.index("\nCOMPONENTS ") + 1
+    return text[:at] + f"BLOCKAGES {len(added)} ;\n" + "".join(added) + "END BLOCKAGES\n\n" + text[at:]
 
 
 def read_lef_sizes(paths):
@@ -104,7 +134,7 @@ def read_def(path, routed=False):
     design["pins"] = pins
 
     blockages = []
-    for statement in statements(section("BLOCKAGES")):
+    for statement in statements(section("BLOCKAGES") if re.search(r"^BLOCKAGES ", text, re.M) else ""):
         match = re.match(r"- (LAYER (\w+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement, re.S)
         if match:
             kind = match.group(2) or "PLACEMENT"
@@ -201,15 +231,25 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--settings", required=True, nargs="+", help="flow settings, then an outline's, read in order")
+    parser.add_argument("--chains")
+    parser.add_argument("--netlist")
     parser.add_argument("--start-netlist", help="synthesized netlist, for the start utilization")
     parser.add_argument("--routed", action="store_true", help="also check the signal wires of a routed DEF")
+    parser.add_argument("--toggle-keepout", metavar="DEF", help="print the DEF with its keep-out toggled, for the self-test")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    if args.toggle_keepout:
+        sys.stdout.write(toggle_keepout(args.toggle_keepout, settings))
+        return
+    if not (args.def_file and args.chains and args.netlist):
+        parser.error("--def, --chains and --netlist are needed")
+    plane_order = settings["plane_order"].split()
+    planes = plane_order[0::2]
+    facing = {plane: ORIENTS[orient] for plane, orient in zip(plane_order[0::2], plane_order[1::2])}
+    channel_after = settings["channel_after"].split()
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     sizes = read_lef_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
                            + [platform / f"{settings['macro_master']}.lef"])
@@ -237,36 +277,50 @@ def main():
     # keep-out
     side = round(float(settings["keepout_side"]) * dbu)
     keepout = (width - side, height - side, width, height)
-    result.check(side == round(side / row) * row and side >= height / 3, "keep-out",
-                 f"side {side / dbu:.3f} um for die height {height / dbu:.3f} um")
-    placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
-    result.check(keepout in placement, "keep-out", "placement blockage covers the north-east square")
-    for layer in settings["keepout_layers"].split():
-        boxes = [box for kind, box in design["blockages"] if kind == layer]
-        result.check(keepout in boxes, "keep-out", f"routing blockage on {layer}")
+    if side:
+        result.check(side == round(side / row) * row and side >= height / 3, "keep-out",
+                     f"side {side / dbu:.3f} um for die height {height / dbu:.3f} um")
+        placement = [box for kind, box in design["blockages"] if kind == "PLACEMENT"]
+        result.check(keepout in placement, "keep-out", "placement blockage covers the north-east square")
+        for layer in settings["keepout_layers"].split():
+            boxes = [box for kind, box in design["blockages"] if kind == layer]
+            result.check(keepout in boxes, "keep-out", f"routing blockage on {layer}")
+    else:
+        result.check(not design["blockages"], "keep-out",
+                     f"none in this outline, and {len(design['blockages'])} blockages in the DEF {design['blockages'][:2]}")
+        obstructions = [box for kind, box in design["blockages"] if kind != "PLACEMENT"]
+        result.check(not obstructions, "keep-out", f"{len(obstructions)} routing obstructions")
+        corner = keepout_square(settings, width, height, dbu)
+        for layer in ("M7", "M8", "M9"):
+            over = [box for name, box in design["wires"] if name == layer and rect_overlap(box, corner)]
+            result.check(bool(over), "power", f"{len(over)} {layer} straps over the north-east corner")
     inside = [component["name"] for component in design["components"]
               if component["x"] is not None and component["master"] in sizes
               and rect_overlap(keepout, (component["x"], component["y"],
                                          component["x"] + round(sizes[component["master"]][0] * dbu),
                                          component["y"] + round(sizes[component["master"]][1] * dbu)))]
-    result.check(not inside, "keep-out", f"{len(inside)} cells inside {inside[:5]}")
+    if side:
+        result.check(not inside, "keep-out", f"{len(inside)} cells inside {inside[:5]}")
     unsized = sorted({component["master"] for component in design["components"] if component["master"] not in sizes})
     result.check(not unsized, "cells", f"masters without a LEF size {unsized[:5]}")
     pins_inside = [pin["name"] for pin in design["pins"] if pin["use"] == "SIGNAL" and pin["x"] is not None
                    and keepout[0] <= pin["x"] <= keepout[2] and keepout[1] <= pin["y"] <= keepout[3]]
-    result.check(not pins_inside, "keep-out", f"{len(pins_inside)} pins inside {pins_inside[:5]}")
+    if side:
+        result.check(not pins_inside, "keep-out", f"{len(pins_inside)} pins inside {pins_inside[:5]}")
     low_layers = set(settings["keepout_layers"].split())
     shapes = [(layer, box) for layer, box in design["wires"] if layer in low_layers
               and box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]]
-    result.check(not shapes, "keep-out", f"{len(shapes)} supply shapes on M1 to M7 inside {shapes[:3]}")
-    for layer in ("M8", "M9"):
+    if side:
+        result.check(not shapes, "keep-out", f"{len(shapes)} supply shapes on M1 to M7 inside {shapes[:3]}")
+    for layer in ("M8", "M9") if side else ():
         over = [box for name, box in design["wires"] if name == layer and rect_overlap(box, keepout)]
         result.check(bool(over), "keep-out", f"{len(over)} {layer} straps pass over it")
     if args.routed:
         result.check(bool(design["signal_wires"]), "routing", f"{len(design['signal_wires'])} signal wire and via shapes")
         routed_inside = [(layer, box) for layer, box in design["signal_wires"] if layer in low_layers
                          and box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]]
-        result.check(not routed_inside, "keep-out", f"{len(routed_inside)} signal wires on M1 to M7 inside {routed_inside[:3]}")
+        if side:
+            result.check(not routed_inside, "keep-out", f"{len(routed_inside)} signal wires on M1 to M7 inside {routed_inside[:3]}")
         upper = [(layer, box) for layer, box in design["signal_wires"] if layer in ("M8", "M9")]
         result.check(not upper, "routing", f"{len(upper)} signal wires on M8 or M9 {upper[:3]}")
 
@@ -283,6 +337,12 @@ def main():
         start_area = sum(sizes[master][0] * sizes[master][1] for master, _ in start_instances.values() if master in sizes)
         start = start_area / (core_area - keepout_area)
         result.check(start <= target, "utilization", f"start {100 * start:.2f}% of the frozen core, at most {100 * target:.0f}%")
+        if settings["outline_fit"] == "smallest":
+            lower_height = height - row
+            lower_width = round(float(settings["aspect_ratio"]) * lower_height / site) * site
+            lower = start_area / (lower_width * lower_height / dbu / dbu - keepout_area)
+            result.check(lower > target, "outline", f"smallest die: one row fewer ({lower_width / dbu:.3f} x "
+                         f"{lower_height / dbu:.3f} um) would start at {100 * lower:.2f}%")
 
     # macros
     macros = [c for c in design["components"] if c["master"] == settings["macro_master"]]
@@ -291,16 +351,17 @@ def main():
     macro_width, macro_height = (round(value * dbu) for value in sizes[settings["macro_master"]])
     for macro in macros:
         slot, plane = macro["name"].split(".")[:2]
-        result.check(slot in rows and plane in FACING, "macros", f"{macro['name']} belongs to a slot row")
+        result.check(slot in rows and plane in facing, "macros", f"{macro['name']} belongs to a slot row")
         result.check(macro["status"] in ("FIXED", "FIRM"), "macros", f"{macro['name']} is {macro['status']}")
         result.check(macro["orient"] in ("N", "FN"), "macros", f"{macro['name']} in {macro['orient']}, only R0 and MY")
-        if slot in rows and plane in FACING:
-            result.check(macro["orient"] == FACING[plane], "macros", f"{macro['name']} faces its channel")
+        if slot in rows and plane in facing:
+            result.check(macro["orient"] == facing[plane], "macros", f"{macro['name']} faces its channel")
             rows[slot].append(macro)
         box = (macro["x"], macro["y"], macro["x"] + macro_width, macro["y"] + macro_height)
         result.check(0 <= box[0] and box[2] <= width and 0 <= box[1] and box[3] <= height, "macros",
                      f"{macro['name']} inside the core")
-        result.check(not rect_overlap(box, keepout), "macros", f"{macro['name']} clear of the keep-out")
+        if side:
+            result.check(not rect_overlap(box, keepout), "macros", f"{macro['name']} clear of the keep-out")
         for other in macros:
             if other is not macro:
                 other_box = (other["x"], other["y"], other["x"] + macro_width, other["y"] + macro_height)
@@ -308,21 +369,36 @@ def main():
     for slot, edge in (("u_slot0", 0), ("u_slot1", height - macro_height)):
         members = sorted(rows[slot], key=lambda macro: macro["x"])
         order = [macro["name"].split(".")[1] for macro in members]
-        result.check(order == PLANES, "macros", f"{slot} in x order {order}")
+        result.check(order == planes, "macros", f"{slot} in x order {order}")
         result.check(all(0 <= edge - macro["y"] < pin_pitch and macro["y"] % pin_pitch == 0 for macro in members), "macros",
                      f"{slot} flush with its edge, on the M4 pin pitch")
-        if order == PLANES:
-            decision, hard, weight1, weight0 = members
-            first = (hard["x"] - decision["x"] - macro_width) / dbu
-            second = (weight0["x"] - weight1["x"] - macro_width) / dbu
-            result.check(decision["x"] == 0, "macros", f"{slot} starts at the west edge")
-            result.check(12.0 <= first <= 16.0 and 12.0 <= second <= 16.0, "macros",
-                         f"{slot} channels {first:.3f} and {second:.3f} um")
-            result.check(weight1["x"] == hard["x"] + macro_width, "macros", f"{slot} hard and weight1 abut")
-            result.check(all(macro["x"] % site == 0 for macro in (decision, hard, weight0)), "macros",
-                         f"{slot} on the site grid")
-            row_end = weight0["x"] + macro_width
-            result.check(row_end <= 170 * dbu, "macros", f"{slot} ends at {row_end / dbu:.3f} um")
+        if order == planes:
+            result.check(members[0]["x"] == 0, "macros", f"{slot} starts at the west edge")
+            for west, east in zip(members, members[1:]):
+                gap = (east["x"] - west["x"] - macro_width) / dbu
+                names = f"{west['name'].split('.')[1]} and {east['name'].split('.')[1]}"
+                if west["name"].split(".")[1] in channel_after:
+                    result.check(12.0 <= gap <= 16.0, "macros", f"{slot} channel of {gap:.3f} um between {names}")
+                    result.check(east["x"] % site == 0, "macros", f"{slot} {names}: channel on the site grid")
+                else:
+                    result.check(gap == 0, "macros", f"{slot} {names} abut ({gap:.3f} um apart)")
+            for index, macro in enumerate(members):
+                # pins on the west edge in R0 and on the east edge in MY
+                east_pins = macro["orient"] == "FN"
+                neighbour = members[index + 1] if east_pins and index + 1 < len(members) else \
+                    members[index - 1] if not east_pins and index > 0 else None
+                edge_x = macro["x"] + macro_width if east_pins else macro["x"]
+                if neighbour is None:
+                    facing_ok = 0 < edge_x < width
+                    toward = "the logic" if east_pins else "the die edge"
+                else:
+                    gap = (neighbour["x"] - edge_x) if east_pins else (edge_x - neighbour["x"] - macro_width)
+                    facing_ok = gap >= 12 * dbu
+                    toward = f"a gap of {gap / dbu:.3f} um"
+                result.check(facing_ok, "macros", f"{macro['name']} has its pins toward {toward}")
+            row_end = members[-1]["x"] + macro_width
+            longest = len(members) * macro_width + 16 * dbu * len(channel_after)
+            result.check(row_end <= longest, "macros", f"{slot} ends at {row_end / dbu:.3f} um")
 
     # pins
     macro_top = macro_height

@@ -59,25 +59,28 @@ def inside(square, box):
 
 
 def region_map(args, covered):
-    """Each window's region: k wholly in the keep-out, m wholly over an SRAM, l the rest."""
+    """Each window's region: k wholly in the keep-out if the outline has one, m wholly over an SRAM, l the rest."""
     boxes = macro_boxes(args.def_file, args.macro, args.macro_lef)
     size_x, size_y = args.width / args.columns, args.height / args.rows
     regions = {}
     for index in range(args.columns * args.rows):
         row, column = divmod(index, args.columns)
         square = (column * size_x, row * size_y, (column + 1) * size_x, (row + 1) * size_y)
-        if inside(square, tuple(args.keepout)):
+        if args.keepout and inside(square, tuple(args.keepout)):
             regions[index] = "k"
         elif any(inside(square, box) for box in boxes):
             regions[index] = "m"
         else:
             regions[index] = "l"
     names = {"l": "logic and channels", "m": "over an SRAM", "k": "in the keep-out"}
-    for kind in "lmk":
+    for kind in "lmk" if args.keepout else "lm":
         total = sum(1 for value in regions.values() if value == kind)
         done = sum(1 for index, value in regions.items() if value == kind and index in covered)
         print(f"{names[kind]}: {done} of {total} windows checked")
-    print("map, north at the top: upper case checked, lower case not; L logic and channels, M over an SRAM, K keep-out")
+    if not args.keepout:
+        print("keep-out: none in this outline")
+    print("map, north at the top: upper case checked, lower case not; L logic and channels, M over an SRAM"
+          + (", K keep-out" if args.keepout else ""))
     for row in reversed(range(args.rows)):
         line = ""
         for column in range(args.columns):
@@ -98,8 +101,12 @@ def main():
     parser.add_argument("--macro")
     parser.add_argument("--macro-lef")
     parser.add_argument("--changed", help="boxes of an ECO's cells and wires, in um: each window that they touch must be checked")
-    parser.add_argument("--keepout", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), default=[0, 0, 0, 0])
+    outline = parser.add_mutually_exclusive_group(required=True)
+    outline.add_argument("--keepout", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"))
+    outline.add_argument("--no-keepout", action="store_true", help="an outline without a keep-out")
     args = parser.parse_args()
+    if args.keepout and not (args.keepout[0] < args.keepout[2] and args.keepout[1] < args.keepout[3]):
+        parser.error(f"--keepout {args.keepout} is empty; give --no-keepout for an outline without one")
 
     covered = set()
     for folder in args.folders:

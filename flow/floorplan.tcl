@@ -44,15 +44,27 @@ if {$utilization > $start_utilization} {
     error "floorplan: the netlist fills [format %.2f [expr {100 * $utilization}]]% of the frozen core, over [expr {100 * $start_utilization}]%"
 }
 
+# A derivative's die is the smallest on the grid at the aspect ratio that holds the netlist,
+# so the outline with one row fewer must be over the limit.
+if {$outline_fit eq "smallest"} {
+    set rows [expr {round($core_height / $row_height)}]
+    set lower_height [expr {($rows - 1) * $row_height}]
+    set lower_width [expr {round($aspect_ratio * $lower_height / $site_width) * $site_width}]
+    set lower [expr {($cell_area + $macro_area) / ($lower_width * $lower_height - $keepout ** 2)}]
+    puts [format "floorplan: %d rows; with %d rows the core is %.3f x %.3f um at %.2f%%" \
+        $rows [expr {$rows - 1}] $lower_width $lower_height [expr {100 * $lower}]]
+    if {$lower <= $start_utilization} {
+        error "floorplan: [expr {$rows - 1}] rows would also hold the netlist at [format %.2f [expr {100 * $lower}]]%"
+    }
+}
+
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
 # macro rows
 # Each slot fills one long edge. fakeram7 pins sit on the left edge in R0, so MY turns
-# them right: decision and hard face across the first channel, hard and weight1 abut
-# back to back, and weight1 and weight0 face across the second channel.
-set plane_order {u_decision MY u_hard R0 u_weight1 MY u_weight0 R0}
+# them right, and every pin edge faces a channel or the logic east of the row.
 set slot_edge {u_slot0 south u_slot1 north}
 set macro_x {}
 set x 0.0
@@ -60,7 +72,7 @@ foreach {plane orient} $plane_order {
     dict set macro_x $plane $x
     set width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
     set x [expr {$x + $width}]
-    if {$plane in {u_decision u_weight1}} {
+    if {$plane in $channel_after} {
         set x [expr {ceil(($x + $macro_channel) / $site_width - 1e-9) * $site_width}]
     }
 }
@@ -89,25 +101,27 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 # keep-out for the eFuse bank
 set keepout_x [expr {$core_width - $keepout}]
 set keepout_y [expr {$core_height - $keepout}]
-create_blockage -region [list $keepout_x $keepout_y $core_width $core_height]
-foreach layer $keepout_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
-        [expr {round($core_width * $dbu)}] [expr {round($core_height * $dbu)}]
-}
-# Rows that reach the keep-out, and the row just under it whose rail runs along its
-# edge, are shortened to end at it so that no rail enters it.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] < round($keepout_y * $dbu) || [$box xMax] <= round($keepout_x * $dbu)} continue
-    set sites [expr {(round($keepout_x * $dbu) - [$box xMin]) / [[$row getSite] getWidth]}]
-    set name [$row getName]
-    set origin [$row getOrigin]
-    set site [$row getSite]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+if {$keepout > 0} {
+    create_blockage -region [list $keepout_x $keepout_y $core_width $core_height]
+    foreach layer $keepout_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+            [expr {round($core_width * $dbu)}] [expr {round($core_height * $dbu)}]
+    }
+    # Rows that reach the keep-out, and the row just under it whose rail runs along its
+    # edge, are shortened to end at it so that no rail enters it.
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] < round($keepout_y * $dbu) || [$box xMax] <= round($keepout_x * $dbu)} continue
+        set sites [expr {(round($keepout_x * $dbu) - [$box xMin]) / [[$row getSite] getWidth]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+        }
     }
 }
 
@@ -120,7 +134,8 @@ proc port_names {patterns} {
 }
 set_io_pin_constraint -region left:$band_low-$band_high \
     -pin_names [port_names {ing_axis_*}]
-set_io_pin_constraint -region right:0-[expr {$keepout_y - $macro_row_halo}] \
+set egress_top [expr {$keepout > 0 ? $keepout_y - $macro_row_halo : $core_height}]
+set_io_pin_constraint -region right:0-$egress_top \
     -pin_names [port_names {egr_axis_*}]
 set_io_pin_constraint -region bottom:$south_start-$core_width \
     -pin_names [port_names {apb_* sreq_* core_clk apb_clk core_rst_n apb_rst_n scan_* test_mode}]
@@ -153,7 +168,8 @@ foreach net {VDD VSS} {
 
 # macro legality
 # Only macros and taps are placed here, so the macros are checked directly: fixed in
-# place, inside the core, on the site grid or abutting, clear of each other and of the keep-out.
+# place, inside the core, on the site grid or abutting, clear of each other and of the keep-out,
+# with the pin edge toward a channel or the logic.
 set core [$block getCoreArea]
 set site_dbu [expr {round($site_width * $dbu)}]
 set faults {}
@@ -164,9 +180,11 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "$name lies outside the core"
     }
-    if {[$box xMax] > round($keepout_x * $dbu) && [$box yMax] > round($keepout_y * $dbu)} {
+    if {$keepout > 0 && [$box xMax] > round($keepout_x * $dbu) && [$box yMax] > round($keepout_y * $dbu)} {
         lappend faults "$name enters the keep-out"
     }
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    if {$pin_edge == [$core xMin] || $pin_edge == [$core xMax]} { lappend faults "$name has its pins on the die edge" }
     set abutting 0
     foreach other $macros {
         if {$other eq $inst} continue
@@ -176,6 +194,9 @@ foreach inst $macros {
             lappend faults "$name overlaps [$other getName]"
         }
         if {[$box xMin] == [$other_box xMax]} { set abutting 1 }
+        if {[$box yMin] == [$other_box yMin] && ($pin_edge == [$other_box xMin] || $pin_edge == [$other_box xMax])} {
+            lappend faults "$name has its pins against [$other getName]"
+        }
     }
     if {!$abutting && [$box xMin] % $site_dbu} { lappend faults "$name is off the site grid" }
 }

@@ -243,7 +243,8 @@ puts "recover: [dict size $candidates] candidates, [dict size $held] held"
 # kept-back slack
 # Slack in ps that every path keeps, by corner: the flow's own margins, which also cover
 # the 1 ps by which sign-off's extraction read hold worse than the flow's on the closed layout.
-set recover_keep {slow {setup 10 hold 10} fast {setup 10 hold 10}}
+set recover_keep [dict create slow [dict create setup $setup_margin hold $hold_margin] \
+    fast [dict create setup $setup_margin hold $hold_margin]]
 
 proc keep_of {scene kind} {
     set corner [lindex [split [$scene name] _] end]

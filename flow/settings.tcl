@@ -19,6 +19,11 @@ set row_height 0.27
 set macro_channel 15.9
 set macro_row_halo 1.08
 set macro_pin_layer M4
+# macro row, west to east: plane and orientation, and the planes that a channel follows
+set plane_order {u_decision MY u_hard R0 u_weight1 MY u_weight0 R0}
+set channel_after {u_decision u_weight1}
+# frozen keeps the die as set; smallest also stops if one row fewer would hold the netlist
+set outline_fit frozen
 
 # keep-out for the eFuse bank, one third of the die height on a side
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -102,4 +107,11 @@ set recover_max_transition 0
 # flow/grade_NAME.tcl, read last; make passes the grade's name as FLOW_GRADE.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}
+
+# outlines
+# A derivative with another outline sets its figures in flow/outline_NAME.tcl, read last;
+# make passes the outline's name as FLOW_OUTLINE.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+    source [file join [file dirname [info script]] outline_$::env(FLOW_OUTLINE).tcl]
 }
