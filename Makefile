@@ -244,9 +244,11 @@ path-classes-routed: $(RESULTS)/6_route.spef flow/path_classes.tcl
 	    $(call layout,flow/path_classes.tcl,$(LOGS)/11_path_classes.log) || { tail -5 $(LOGS)/11_path_classes.log; exit 1; }
 	cat $(REPORTS)/path_classes_routed.rpt
 
-# nets across the band at each macro column, to compare macro rows at placement
+# nets across the band at each macro column, to compare macro rows at placement, and at the
+# middle of release 1.0's overflow band east of its second channel (x 140 to 152 um)
+NET_CUT_X = 146.0
 net-cut: $(RESULTS)/3_place.odb flow/net_cut.tcl
-	env CUT_DB=$(RESULTS)/3_place.odb CUT_REPORT=$(REPORTS)/net_cut.rpt \
+	env CUT_DB=$(RESULTS)/3_place.odb CUT_REPORT=$(REPORTS)/net_cut.rpt CUT_X=$(NET_CUT_X) \
 	    $(call layout,flow/net_cut.tcl,$(LOGS)/5_net_cut.log) || { tail -5 $(LOGS)/5_net_cut.log; exit 1; }
 	cat $(REPORTS)/net_cut.rpt
 

@@ -575,6 +575,159 @@ At 833 ps, 656 cycles a codeword at four iterations give 14,336 user bits in
 26,195 Mb/s, so 656 cycles is the most that the grade's goal allows, and the
 grade takes no pipeline stage that costs a cycle.
 
+Rectangle derivative
+====================
+
+``ldpc_decoder_rectangle`` (release 2.0) serves the seven decoder instances
+that do not sit under the controller's eFuse bank. Its function is that of
+release 1.2, the frozen RTL with the soft-request patch, synthesized from
+the patched copy at 889 ps, so its netlist carries the fix and it has no ECO
+layout. Clocks, modes, constraints, port budgets, macros, scan, pin sides
+and order, the power grid's structure, the 48% starting utilization and
+every other limit are those of release 1.0. Only the outline changes: a
+plain 2:1 rectangle with no keep-out, and the macro row and regions that
+follow from it. The make setting ``OUTLINE=rectangle`` builds it from its
+own settings, ``flow/outline_rectangle.tcl``, into ``build/rectangle``.
+
+Outline
+-------
+
+The die is the smallest 2:1 rectangle on the row and site grid in which the
+synthesized patched netlist starts at 48% or less, counted as the
+floorplan step counts it (standard cells and macros from their LEF sizes
+over the whole core). A die of n rows is H = 0.27n um high and W = 2H =
+0.54n um wide, which is 10n sites, so every row count is on both grids, and
+
+   n >= sqrt((A_cells + A_macros) / (0.48 x 2 x 0.27^2))
+
+The patched netlist has 7,856.1 um2 of cells and 12,448.8 um2 of macros,
+20,304.9 um2 in all, so n >= 538.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Die (um)
+     - Area (um2)
+     - Starting utilization
+   * - 538
+     - 290.520 x 145.260
+     - 42,200.9
+     - 48.11%, over the limit
+   * - 539
+     - 291.060 x 145.530
+     - 42,358.0
+     - 47.94%
+   * - Release 1.0
+     - 299.700 x 149.850, keep-out 49.950 on a side
+     - 44,910 (42,415 for cells)
+     - 47.86% (release 1.0's netlist)
+
+The die is frozen at 539 rows, 291.060 x 145.530 um, which holds while the
+netlist stays at or below 0.48 x 42,358.0 = 20,331.8 um2. It saves 2,552 um2
+an instance against release 1.0. The floorplan step prints both figures and
+stops if the netlist fills more than 48% of the die or if one row fewer
+would also hold it. The sign-off limits allow 538 to 540 rows (42,200 to
+42,516 um2), and the derivative's configuration narrows them to the frozen
+die.
+
+Macro row
+---------
+
+The row is chosen from the data flow of the planes (section "Memories") and
+from trial placements. The hard load writes one bus into the decision and
+hard planes, and the soft merge writes the two weight planes. The decoder
+reads all four planes on every even cycle and writes the decision plane back
+on odd cycles, and egress reads the decision plane on the decoder's read
+nets. Moving the decision macros therefore does not take the decision
+plane's read and write-back nets out of the band between the macro rows,
+which all of them cross to reach the datapath. In release 1.0 the band east
+of the second channel (x 140 to 152 um) and the north channel mouths kept
+the last global-route overflow, and the worst SRAM input ran from the ingest
+to a decision macro's address.
+
+Every macro has its pins on one vertical edge on M4, on the west in R0 and
+on the east in MY. Each pin edge must face a channel or the logic east of the
+row, never the die's edge: a macro with its pins on the west edge has a
+single M5 track over them and its clock buffer off the die. Four rows were
+placed with the flow's own placement, clock tree and global route (run record
+"Rectangle derivative, candidate rows"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Row length, width east of it
+     - Placed WNS at SS
+     - Nets across x = 146 um
+     - Global-route overflow
+   * - A
+     - D (MY), H (R0), W1 (MY), W0 (R0), release 1.0's row
+     - 164.8 um, 126.2 um
+     - -88.6 ps
+     - 2,020
+     - not reached
+   * - B
+     - W0 (MY), W1 (R0), H (MY), D (R0), A mirrored
+     - 164.8 um, 126.2 um
+     - -3.3 ps
+     - 1,751
+     - 8 tracks
+   * - C
+     - W1 (MY), W0 (R0), H (MY), D (MY)
+     - 164.8 um, 126.2 um
+     - -26.0 ps
+     - 1,203
+     - 0
+   * - D
+     - W0 (MY), W1 (R0), H (R0), D (R0), three channels
+     - 180.8 um, 110.3 um
+     - -6.1 ps
+     - 1,545
+     - 3 tracks
+
+Row C is used. Its decision macros turn their pins east to the datapath,
+so their read and write-back nets leave the macros straight into the
+full-height region, and the two channels carry only the weight and hard
+planes. It has the fewest nets across release 1.0's overflow band and the
+only global route without overflow, and its placed WNS is within 5% of the
+period (-44.5 ps). Its worst placed paths are two ingest registers into a
+decision macro's data inputs, the class that release 1.0 also missed at
+placement.
+
+Regions and pins
+----------------
+
+Slot 0's row lies along the south edge and slot 1's along the north edge,
+from x = 0 to 164.8 um, with channels of 15.9 um between the weight macros
+and between the hard and decision macros. The band between the rows is
+51.9 um high. The syndrome bank, the rotators, the flip pipeline and the
+weight monitor take the full height east of the rows, 126.2 um wide, with
+the bit axis along the layers of the rotators' long wires. The egress pins
+use the whole east edge, the ingest pins stay on the west edge inside the
+band, and the APB, soft-read request, clock, reset and scan pins are on the
+south edge east of slot 0's row.
+
+Power grid
+----------
+
+The grid keeps release 1.0's structure, with M1 and M2 rails, M5 and M6
+straps, and M7 straps that now run across the whole die, since no keep-out
+stops them. M8 and M9 carry power only, and signal routing stays on M2 to
+M7. The area is 94% of release 1.0's, so the static IR drop with 2 mW for
+each SRAM is expected near 0.94%, against the 2% limit.
+
+Hold margin
+-----------
+
+The flow repairs hold at FF to a 10 ps margin, and the leakage recovery
+keeps back the same margin, until the difference between the flow's and the
+sign-off's hold slack has been measured endpoint by endpoint on one
+database. The margin then becomes the largest difference, in the flow and
+the recovery alike, so that the recovery cannot spend slack that the
+sign-off does not see.
+
 Leakage recovery
 ================
 

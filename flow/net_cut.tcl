@@ -1,6 +1,6 @@
 # Signal nets that cross vertical cuts through the band between the macro rows, for
-# comparing macro rows at placement: each cut at the middle of a macro column and at the
-# rows' east end, by the kind of SRAM pin that a net reaches.
+# comparing macro rows at placement: each cut at the middle of a macro column, at the
+# rows' east end and at CUT_X um if given, by the kind of SRAM pin that a net reaches.
 # CUT_DB: the placed database; CUT_REPORT: the table.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -24,6 +24,9 @@ foreach inst $macros {
     set row_end [expr {max($row_end, [$box xMax])}]
 }
 lappend cuts [list "east end of the rows" $row_end]
+if {[info exists ::env(CUT_X)]} {
+    lappend cuts [list "x $::env(CUT_X) um" [expr {round($::env(CUT_X) * $dbu)}]]
+}
 set cuts [lsort -integer -index 1 $cuts]
 
 # nets by their SRAM pins
