@@ -76,7 +76,7 @@ TIMING_COMMON = flow/corners.tcl flow/modes.tcl $(FLOW_COMMON)
     check-hold-buffers check-hold-buffers-selftest check-vt-share check-routed-floorplan routed-image drc-seeds handoff check-handoff \
     check-handoff-selftest check-handoff-sdc check-handoff-sdc-selftest drc-seeds-recovered handoff-report release scan-sim-routed reset-sim-routed equivalence-routed equivalence-netlist \
     recover recover-gds check-vt-mix check-leakage recover-checks-selftest activity clean FORCE \
-    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed check-release-layouts drc-seeds-handoff net-cut locked-bench equivalence-recovered
+    synth-trial floorplan-only signoff-grade signoff-closed signoff-recovered signoff-eco eco-sources eco-reproduce eco-synth eco-synth-run eco eco-gds eco-timing check-eco check-eco-selftest equivalence-eco check-vt-mix-eco check-eco-lef drc-seeds-eco drc-seeds-eco-run check-grade-pins check-grade-pins-selftest path-classes path-classes-routed check-release-layouts drc-seeds-handoff net-cut locked-bench equivalence-recovered hold-compare
 all: ci-flow
 
 # stage inputs by content
@@ -243,6 +243,15 @@ path-classes-routed: $(RESULTS)/6_route.spef flow/path_classes.tcl
 	env CLASS_DB=$(RESULTS)/6_route.odb CLASS_SPEF=$(RESULTS)/6_route.spef CLASS_REPORT=$(REPORTS)/path_classes_routed.rpt \
 	    $(call layout,flow/path_classes.tcl,$(LOGS)/11_path_classes.log) || { tail -5 $(LOGS)/11_path_classes.log; exit 1; }
 	cat $(REPORTS)/path_classes_routed.rpt
+
+# the flow's hold slack at FF against the sign-off's, endpoint by endpoint, on the closed layout
+HOLD_SIGNOFF_TABLE = $(BASE_BUILD)/signoff/$(CONFIG)/timing/func/FF/sta.tsv
+hold-compare: $(RESULTS)/6_route.odb flow/hold_ends.tcl flow/hold_compare.py
+	test -s $(HOLD_SIGNOFF_TABLE) || { echo "no sign-off timing table $(HOLD_SIGNOFF_TABLE): run the sign-off first"; exit 1; }
+	env HOLD_DB=$(RESULTS)/6_route.odb HOLD_CORNER=FF HOLD_TABLE=$(REPORTS)/hold_ends_FF.txt \
+	    $(call layout,flow/hold_ends.tcl,$(LOGS)/11_hold_ends.log) || { tail -5 $(LOGS)/11_hold_ends.log; exit 1; }
+	python3 flow/hold_compare.py --flow $(REPORTS)/hold_ends_FF.txt --signoff $(HOLD_SIGNOFF_TABLE) \
+	    > $(REPORTS)/hold_compare.rpt; status=$$?; cat $(REPORTS)/hold_compare.rpt; exit $$status
 
 # nets across the band at each macro column, to compare macro rows at placement, and at the
 # middle of release 1.0's overflow band east of its second channel (x 140 to 152 um)

@@ -24,3 +24,8 @@ set channel_after {u_weight1 u_hard}
 if {[info exists ::env(FLOW_ROW)] && $::env(FLOW_ROW) ne ""} {
     lassign [dict get $row_candidates $::env(FLOW_ROW)] plane_order channel_after
 }
+
+# clock tree and global route
+# On the first routed derivative the flow's extraction read hold at FF at most 7.7 ps above
+# sign-off's, endpoint by endpoint over the ends under 50 ps, so the margin follows it.
+set hold_margin 8
