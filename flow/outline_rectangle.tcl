@@ -16,6 +16,7 @@ set row_candidates {
     B {{u_weight0 MY u_weight1 R0 u_hard MY u_decision R0} {u_weight0 u_hard}}
     C {{u_weight1 MY u_weight0 R0 u_hard MY u_decision MY} {u_weight1 u_hard}}
     D {{u_weight0 MY u_weight1 R0 u_hard R0 u_decision R0} {u_weight0 u_weight1 u_hard}}
+    E {{u_weight1 MY u_weight0 MY u_hard MY u_decision MY} {u_weight1 u_weight0 u_hard}}
 }
 # Row C: the decision macros, which the decoder reads and writes back and egress reads, turn
 # their pins east to the datapath, and the weight and hard planes share the two channels.
