@@ -83,7 +83,7 @@ all: ci-flow
 $(STAMPS)/synth.sha256: FORCE
 	@$(STAMP) $@ $(RTL_FILES) $(RTL_HEADERS) $(FLOW_COMMON) -- $(RTL_DIR) $(TOOL_VERSIONS)
 $(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl $(PIN_ORDER) $(FLOW_COMMON)
 $(STAMPS)/scan.sha256: $(RESULTS)/1_floorplan.odb FORCE
 	@$(STAMP) $@ $(RESULTS)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 $(STAMPS)/place.sha256: $(RESULTS)/2_scan.odb FORCE
@@ -459,6 +459,8 @@ $(KLAYOUT_PYTHON) flow/drc_windows.py --width $(DIE_WIDTH) --height $(DIE_HEIGHT
     status=$$?; cat $(REPORTS)/$(3).rpt; exit $$status
 endef
 setting = $(shell sed -n 's/^set $(1) //p' $(FLOW_SETTINGS) | tail -1)
+# the pin order that an outline's floorplan keeps, and that its floorplan check compares
+PIN_ORDER = $(addprefix flow/,$(filter-out "",$(call setting,pin_order_file)))
 DIE_WIDTH = $(call setting,die_width)
 DIE_HEIGHT = $(call setting,die_height)
 MACRO = $(call setting,macro_master)
@@ -667,7 +669,7 @@ $(BASE_BUILD)/results/7_recover.odb.current: FORCE
 	$(MAKE) --no-print-directory GRADE= recover
 $(ECO_BASE_LEF): $(BASE_BUILD)/results/7_recover.odb.current flow/abstract.tcl
 	mkdir -p $(dir $@) $(LOGS)
-	env HANDOFF_DB=$(BASE_BUILD)/results/7_recover.odb HANDOFF_DIR=$(dir $@) HANDOFF_VIEW=$(DESIGN) \
+	env HANDOFF_DB=$(BASE_BUILD)/results/7_recover.odb HANDOFF_DIR=$(dir $@) HANDOFF_VIEW=$(DESIGN) HANDOFF_CELL=$(DESIGN) \
 	    $(call layout,flow/abstract.tcl,$(LOGS)/15_abstract_release_1_0.log)
 check-eco-lef: $(BUILD)/handoff/$(VIEW).lef $(ECO_BASE_LEF)
 	cmp $(HANDOFF)/$(VIEW).lef $(ECO_BASE_LEF) && echo "check-eco-lef: $(HANDOFF)/$(VIEW).lef equals release 1.0's"
@@ -697,6 +699,8 @@ equivalence-eco: $(RESULTS)/8_eco.odb $(ECO_SYNTH_NETLIST)
 
 # hand-off views of the final layout
 HANDOFF_STAGE ?= $(if $(OUTLINE),7_recover,8_eco)
+# a chip holds both outlines, so an outline's macro, cell and module take the view's name
+VIEW_CELL = $(if $(OUTLINE),$(VIEW),$(DESIGN))
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss tt ff
@@ -729,13 +733,14 @@ $(HANDOFF)/$(VIEW).gds: $(RESULTS)/$(HANDOFF_STAGE).gds
 
 $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v &: $(HANDOFF_DB) flow/abstract.tcl
 	mkdir -p $(HANDOFF) $(LOGS)
-	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(VIEW) $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
+	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(VIEW) HANDOFF_CELL=$(VIEW_CELL) \
+	    $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
 
 # one session for each corner and mode, with that corner's libraries alone; the shift
 # session reads the parasitics that the func session of its corner wrote
 define handoff_session
 mkdir -p $(HANDOFF) $(LOGS)
-env HANDOFF_MODE=$(1) HANDOFF_VIEW=$(VIEW) HANDOFF_CORNER=$$(echo $(2) | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
+env HANDOFF_MODE=$(1) HANDOFF_VIEW=$(VIEW) HANDOFF_CELL=$(VIEW_CELL) HANDOFF_CORNER=$$(echo $(2) | tr a-z A-Z) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) \
     HANDOFF_THREADS=$(HANDOFF_THREADS) $(call layout,flow/handoff.tcl,$(LOGS)/12_handoff_$(1)_$(2).log)
 endef
 $(HANDOFF)/$(VIEW)_shift_%.lib $(HANDOFF)/$(VIEW)_shift_%.sdc &: $(HANDOFF)/$(VIEW)_%.spef $(HANDOFF_INPUTS) \
@@ -753,7 +758,7 @@ HANDOFF_LEF ?= $(HANDOFF)/$(VIEW).lef
 
 # $(1) flat or model, $(2) the corner, $(3) the mode
 define check_timing_view
-env CHECK_VIEW=$(1) CHECK_MODE=$(3) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) \
+env CHECK_VIEW=$(1) CHECK_CELL=$(VIEW_CELL) CHECK_MODE=$(3) CHECK_CORNER=$$(echo $(2) | tr a-z A-Z) CHECK_DB=$(HANDOFF_DB) \
     CHECK_SDC=$(HANDOFF)/$(VIEW)_$(mode_$(3))$(2).sdc CHECK_LIB=$(HANDOFF_LIB_DIR)/$(VIEW)_$(mode_$(3))$(2).lib \
     CHECK_WRAPPER=$(HANDOFF_CHECK)/wrapper.v CHECK_THREADS=$(HANDOFF_THREADS) CHECK_TABLE=$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).txt \
     $(call layout,flow/check_handoff.tcl,$(HANDOFF_CHECK)/$(1)_$(mode_$(3))$(2).log)
@@ -763,10 +768,10 @@ mode_shift = shift_
 
 check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
-	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(VIEW).v --top $(DESIGN) --out $(HANDOFF_CHECK)/wrapper.v
+	python3 flow/check_handoff.py wrapper --netlist $(HANDOFF)/$(VIEW).v --top $(VIEW_CELL) --out $(HANDOFF_CHECK)/wrapper.v
 	$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call check_timing_view,flat,$(corner),$(mode)) && \
 	    $(call check_timing_view,model,$(corner),$(mode)) && )) true
-	python3 flow/check_handoff.py compare --lef $(HANDOFF_LEF) --def $(RESULTS)/$(HANDOFF_STAGE).def --top $(DESIGN) \
+	python3 flow/check_handoff.py compare --lef $(HANDOFF_LEF) --def $(RESULTS)/$(HANDOFF_STAGE).def --top $(VIEW_CELL) \
 	    --tables $(HANDOFF_CHECK) --corners $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS)) \
 	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	    > $(HANDOFF_CHECK)/check.rpt; status=$$?; cat $(HANDOFF_CHECK)/check.rpt; exit $$status
@@ -775,7 +780,7 @@ check-handoff: $(HANDOFF_VIEWS) flow/check_handoff.tcl flow/check_handoff.py
 # than the budgets, and each port bit's budget once the measured mean clock arrival is taken off
 # and the same for the shift mode, where the reset pins have budgets
 HANDOFF_SDC_ARGS = --apart derates.sdc --added "set_propagated_clock [all_clocks]" --netlist $(HANDOFF)/$(VIEW).v \
-    --top $(DESIGN) --view $(VIEW) --corners $(HANDOFF_CORNERS) --tolerance-ps 0.1 --views $(HANDOFF_SDC_DIR)
+    --top $(VIEW_CELL) --view $(VIEW) --corners $(HANDOFF_CORNERS) --tolerance-ps 0.1 --views $(HANDOFF_SDC_DIR)
 HANDOFF_SDC_FUNC = --signoff-sdc $(CONSTRAINTS)/func.sdc --unbudgeted core_clk apb_clk core_rst_n apb_rst_n scan_en test_mode
 HANDOFF_SDC_SHIFT = --signoff-sdc $(CONSTRAINTS)/shift.sdc --unbudgeted core_clk apb_clk scan_en test_mode --view-prefix shift_
 HANDOFF_INTEGRATION_SDC ?= $(CONSTRAINTS)/integration.sdc

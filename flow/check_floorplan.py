@@ -429,6 +429,15 @@ def main():
         result.check(all(layer in ("M2", "M3", "M4", "M5", "M6", "M7") for layer in pin["layers"]), "routing",
                      f"{pin['name']} on signal layers {pin['layers']}")
 
+    # pin order of an outline that keeps release 1.0's
+    order_file = settings.get("pin_order_file", "").strip('"')
+    if order_file:
+        from pin_order import edge_orders, read_order
+        wanted = read_order(pathlib.Path(args.settings[0]).parent / order_file)
+        found = edge_orders(args.def_file)
+        for edge, pins in wanted.items():
+            result.check(found[edge] == pins, "pins", f"{edge} edge: {len(found[edge])} pins in the order of {order_file}")
+
     # routing layers
     result.check(settings["signal_layers"] == "M2-M7", "routing", f"signal layers {settings['signal_layers']}")
     upper = [pin["name"] for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")

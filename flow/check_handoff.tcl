@@ -24,7 +24,7 @@ if {$view eq "flat"} {
 } else {
     read_liberty $::env(CHECK_LIB)
     read_verilog $::env(CHECK_WRAPPER)
-    link_design ${design}_wrapper
+    link_design $::env(CHECK_CELL)_wrapper
     read_sdc $::env(CHECK_SDC)
     # The view's setup and hold already hold the block's derates, and its delay arcs take
     # them here, as those of any cell.

@@ -161,7 +161,57 @@ foreach net {VDD VSS} {
     }
 }
 puts "floorplan: [expr {[llength $excluded] / 2}] strap spans excluded from the south pins"
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded
+if {$pin_order_file eq ""} {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded
+} else {
+    # An outline keeps release 1.0's order of the pins along every edge: each edge's pins
+    # are spread evenly, in that order, over the free tracks of the interface's span.
+    set order [dict create west {} east {} south {}]
+    set channel [open $flow_dir/$pin_order_file]
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [llength $line] != 2} continue
+        dict lappend order {*}$line
+    }
+    close $channel
+    set strap_spans {}
+    foreach {option span} $excluded {
+        lappend strap_spans {*}[split [lindex [split $span :] 1] -]
+    }
+    foreach {edge low high spans} [list west $band_low $band_high {} east 0 $egress_top {} \
+            south $south_start $core_width $strap_spans] {
+        set vertical [expr {$edge eq "south"}]
+        set layer [$tech findLayer [expr {$vertical ? $pin_ver_layer : $pin_hor_layer}]]
+        set grid [$block findTrackGrid $layer]
+        set free {}
+        foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+            set position [expr {$track / double($dbu)}]
+            set blocked [expr {$position < $low + 0.1 || $position > $high - 0.1}]
+            foreach {from to} $spans {
+                if {$position >= $from && $position <= $to} { set blocked 1 }
+            }
+            if {!$blocked} { lappend free $position }
+        }
+        set names [dict get $order $edge]
+        set count [llength $names]
+        if {[llength $free] < 2 * $count} {
+            error "floorplan: $count pins on the $edge edge and [llength $free] free tracks"
+        }
+        set step [expr {([llength $free] - 1) / double(max($count - 1, 1))}]
+        set index 0
+        foreach name $names {
+            set position [lindex $free [expr {round($index * $step)}]]
+            switch $edge {
+                west { place_pin -pin_name $name -layer $pin_hor_layer -location [list 0.042 $position] -pin_size {0.084 0.024} }
+                east { place_pin -pin_name $name -layer $pin_hor_layer -location [list [expr {$core_width - 0.042}] $position] \
+                    -pin_size {0.084 0.024} }
+                south { place_pin -pin_name $name -layer $pin_ver_layer -location [list $position 0.042] -pin_size {0.024 0.084} }
+            }
+            incr index
+        }
+        puts [format "floorplan: %d %s pins in release 1.0's order over %.3f to %.3f um" $count $edge \
+            [lindex $free 0] [lindex $free end]]
+    }
+}
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/power_grid_$net.rpt
 }

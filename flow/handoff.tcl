@@ -163,4 +163,4 @@ foreach {clock interface direction ports max min} $budgets {
 close $sdc
 
 # views
-write_timing_model -library_name $name -cell_name $design $stem.lib
+write_timing_model -library_name $name -cell_name $::env(HANDOFF_CELL) $stem.lib

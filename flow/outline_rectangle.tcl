@@ -9,6 +9,10 @@ set die_height 145.530
 set keepout_side 0
 set outline_fit smallest
 
+# pins along each edge in release 1.0's order, written by flow/pin_order.py from release
+# 1.0's floorplan
+set pin_order_file pin_order_release_1_0.txt
+
 # macro rows tried at placement, each as its plane order and the planes that a channel
 # follows; make's ROW takes one for a trial
 set row_candidates {

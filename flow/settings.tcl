@@ -31,6 +31,9 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
+# a file in flow/ that fixes the order of the pins along each edge, or empty to let the
+# pin placer choose it
+set pin_order_file ""
 
 # routing
 set signal_layers M2-M7
