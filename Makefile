@@ -246,7 +246,7 @@ path-classes-routed: $(RESULTS)/6_route.spef flow/path_classes.tcl
 
 # the flow's hold slack at FF against the sign-off's, endpoint by endpoint, on the closed layout
 HOLD_SIGNOFF_TABLE = $(BASE_BUILD)/signoff/$(CONFIG)/timing/func/FF/sta.tsv
-hold-compare: $(RESULTS)/6_route.odb flow/hold_ends.tcl flow/hold_compare.py
+hold-compare: $(RESULTS)/6_route.odb flow/hold_ends.tcl flow/corner_session.tcl flow/hold_compare.py
 	test -s $(HOLD_SIGNOFF_TABLE) || { echo "no sign-off timing table $(HOLD_SIGNOFF_TABLE): run the sign-off first"; exit 1; }
 	env HOLD_DB=$(RESULTS)/6_route.odb HOLD_CORNER=FF HOLD_TABLE=$(REPORTS)/hold_ends_FF.txt \
 	    $(call layout,flow/hold_ends.tcl,$(LOGS)/11_hold_ends.log) || { tail -5 $(LOGS)/11_hold_ends.log; exit 1; }
@@ -620,7 +620,7 @@ $(RESULTS)/8_eco.gds: $(STAMPS)/eco_gds.sha256
 # worst slack of the ECO layout in both modes, one session for each corner that sign-off times
 ECO_CORNERS = SS TT FF
 eco-timing: $(foreach corner,$(ECO_CORNERS),$(REPORTS)/eco_timing_$(corner).rpt)
-$(REPORTS)/eco_timing_%.rpt: $(RESULTS)/8_eco.odb flow/eco_timing.tcl
+$(REPORTS)/eco_timing_%.rpt: $(RESULTS)/8_eco.odb flow/eco_timing.tcl flow/corner_session.tcl
 	env TIMING_CORNER=$* TIMING_DB=$(RESULTS)/8_eco.odb TIMING_SPEF=$(RESULTS)/8_eco_$*.spef TIMING_REPORT=$@ \
 	    $(call layout,flow/eco_timing.tcl,$(LOGS)/14_eco_timing_$*.log) || { tail -3 $(LOGS)/14_eco_timing_$*.log; exit 1; }
 

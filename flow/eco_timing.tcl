@@ -1,26 +1,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-source $flow_dir/liberty_files.tcl
 set corner $::env(TIMING_CORNER)
-
-# one corner's libraries in a session of its own, as sign-off times them
-set corner_liberty_files [lmap file $liberty_files { string map [list _SS_ _${corner}_] $file }]
-foreach file $corner_liberty_files {
-    read_liberty $file
-}
-read_db $::env(TIMING_DB)
-source $platform_dir/setRC.tcl
-set_thread_count $layout_threads
-set ::clock_tree_built 1
-set constraints_dir [file dirname $::env(SDC_FILE)]
-foreach mode $timing_modes {
-    read_sdc -mode $mode $constraints_dir/$mode.sdc
-    define_scene ${mode}_$corner -mode $mode -liberty $corner_liberty_files
-}
-foreach mode $timing_modes {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+set session_db $::env(TIMING_DB)
+set session_modes $timing_modes
+source $flow_dir/corner_session.tcl
 read_spef $::env(TIMING_SPEF)
 
 set report [open $::env(TIMING_REPORT) w]

@@ -4,22 +4,10 @@
 # in the libraries' time unit, ps for the kit.
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-source $flow_dir/liberty_files.tcl
 set corner $::env(HOLD_CORNER)
-
-# one corner's libraries in a session of its own, as sign-off times them
-set corner_liberty_files [lmap file $liberty_files { string map [list _SS_ _${corner}_] $file }]
-foreach file $corner_liberty_files {
-    read_liberty $file
-}
-read_db $::env(HOLD_DB)
-source $platform_dir/setRC.tcl
-set_thread_count $layout_threads
-set ::clock_tree_built 1
-read_sdc -mode func [file dirname $::env(SDC_FILE)]/func.sdc
-define_scene func_$corner -mode func -liberty $corner_liberty_files
-set_mode func
-set_propagated_clock [all_clocks]
+set session_db $::env(HOLD_DB)
+set session_modes func
+source $flow_dir/corner_session.tcl
 
 # the flow's extraction, as the routed repair and the recovery extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
