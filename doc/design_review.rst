@@ -10,8 +10,10 @@ DR-14 to DR-16 came from a second reading of the plan and the requirements,
 DR-17 to DR-21 from the reading of the 1.2 GHz grade's plan against the
 requirements and the released project, DR-22 to DR-29 from a reading of
 the released RTL against the Interface specification and of the plan of the
-functional ECO of release 1.2, and DR-30 from the clean ``make signoff`` of
-release 1.2 (run record "Functional ECO").
+functional ECO of release 1.2, DR-30 from the clean ``make signoff`` of
+release 1.2 (run record "Functional ECO"), and RD-1 to RD-5 from the reading
+of the plan of the rectangle derivative (release 2.0), with a last row for
+the outline that was not built (run record "Rectangle derivative").
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +346,74 @@ release 1.2 (run record "Functional ECO").
        signoff-eco`` with ``build/eco/`` removed, ``SIGNOFF PASS``) and run
        ``eco_clean_whole`` (one clean ``make signoff``, all six sign-offs
        ``SIGNOFF PASS``)
+   * - RD-1
+     - The planned row (weight 0, weight 1, hard, decision, west to east) under
+       release 1.0's fixed orientations puts weight 0's 521 pins on the die's
+       west edge, with one M5 track over them and their clock buffer off the
+       die, and mirrored pairs turn the decision pins west instead.
+     - high
+     - The order, the orientations and the channel count are chosen from
+       trial placements of five rows, every pin edge facing a channel or the
+       logic east of the rows. The floorplan step stops on a macro with its
+       pins on the die's edge or against another macro, and the floorplan
+       check names each macro's pin side.
+     - runs ``rect_row_A`` to ``rect_row_E`` (row lengths 164.8 and
+       180.8 um); ``make OUTLINE=rectangle check-floorplan`` and its
+       self-test
+   * - RD-2
+     - The plan's reason misread the ports. The load writes one bus into the
+       decision and hard planes, the decoder reads all four planes every even
+       cycle and egress reads the decision plane on the decoder's read nets,
+       so moving the decision macros does not take the decision plane's read
+       and write-back nets out of the band.
+     - medium
+     - The specification gives the port map and picks the row from the nets
+       across release 1.0's overflow band (``make net-cut``) and the path
+       classes of the trial placements (``make path-classes``).
+     - runs ``rect_row_A`` to ``rect_row_E``; the specification's section
+       "Rectangle derivative"
+   * - RD-3
+     - The floorplan check, its self-test, the floorplan script, the pin check
+       and the window report assumed release 1.0's die and keep-out, and a
+       build through the grade setting would synthesize the frozen RTL and
+       add an ECO layout.
+     - medium
+     - ``OUTLINE=rectangle`` reads ``flow/outline_rectangle.tcl`` in every
+       step and own check, builds from the patched synthesis into
+       ``build/rectangle`` and makes no ECO layout. The floorplan check and
+       the window report know an outline without a keep-out, the views are
+       checked against the derivative's own DEF, and
+       ``make check-release-layouts`` rebuilds releases 1.0 and 1.1 and
+       compares their six DEFs with the recorded sums.
+     - run ``release_layouts_1`` (six DEFs equal after the shared scripts
+       changed); ``make OUTLINE=rectangle check-floorplan-selftest``
+   * - RD-4
+     - Sizing on the placed netlist gives 45,019 um2, larger than release
+       1.0, and freezing at the first full pass is late for RTL that is
+       already frozen.
+     - medium
+     - The die follows from the synthesized patched netlist before the first
+       layout: 539 rows while it stays at or below 20,331.8 um2. The
+       floorplan step stops if one row fewer would hold it, and the
+       derivative's configuration narrows the die area to that die within the
+       limits' 538 to 540 rows.
+     - run ``rect_outline``; the ``die_area_um2`` goal of
+       ``ldpc_decoder_rectangle``
+   * - RD-5
+     - A hold margin above 10 ps in the flow while the recovery keeps back a
+       fixed 10 ps lets the recovery spend slack that sign-off does not see.
+     - low
+     - The recovery keeps back the flow's own hold margin. The margin comes
+       from the flow's and sign-off's hold slack at FF compared endpoint by
+       endpoint on one database (``make hold-compare``): at most 7.7 ps
+       apart on the first routed derivative, so 8 ps.
+     - run ``rect_hold_compare``
+   * - Outline not built
+     - A smaller die that keeps the keep-out, at 38,000 um2, would start the
+       patched netlist at 56.6%, past the 48% limit. A die with the keep-out
+       held to 48% is 0.3% smaller than release 1.0's before rounding, and on
+       the row grid it is release 1.0's own 555 rows.
+     - none
+     - The derivative drops the keep-out instead, which saves 2,552 um2 an
+       instance at 47.94%.
+     - the specification's section "Rectangle derivative", "Outline"

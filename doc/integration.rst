@@ -7,7 +7,9 @@ Integration
 889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
 corner. Release 1.1 adds a 1.2 GHz grade of the same block at 833 ps, whose differences
 are in the section "1.2 GHz grade"; the rest of this manual describes release 1.0. Its ports and their behaviour are given in the Interface specification.
-Release 1.2 is a functional ECO of both grades, given in the section "Errata".
+Release 1.2 is a functional ECO of both grades, given in the section "Errata". Release 2.0
+adds a derivative without the keep-out for the instances away from the eFuse bank, in the
+section "Rectangle derivative".
 
 The views are built by ``make handoff`` into ``build/handoff/``. From release 1.2 on they
 are made from the ECO layout (``build/results/8_eco``), which ``HANDOFF_STAGE`` names in
@@ -544,6 +546,97 @@ The grade's views passed ``make GRADE=fast check-handoff`` (805 items; largest L
 gap 0.58, 0.40 and 0.30 ps at SS, TT and FF in func, 0.65, 0.39 and 0.30 ps in shift) and
 ``make GRADE=fast check-handoff-sdc`` (872 port budgets a corner in func and 876 in
 shift, no gap).
+
+Rectangle derivative
+====================
+
+Release 2.0 adds ``ldpc_decoder_rectangle`` for the seven decoder instances that do not
+sit under the controller's eFuse bank. The eighth instance, under the bank, keeps release
+1.2's ``ldpc_decoder`` with its keep-out. ``make OUTLINE=rectangle handoff`` builds the
+derivative's views into ``build/rectangle/handoff/`` from its recovered layout
+(``build/rectangle/results/7_recover``), named ``ldpc_decoder_rectangle*`` as the grade's
+are named after the grade. A chip holds both blocks, so the LEF macro, the Liberty cell
+and the netlist module are ``ldpc_decoder_rectangle`` too, and the two can be placed side
+by side. The figures below come from run ``rect_views`` (run record "Rectangle
+derivative").
+
+What stays the same for the chip:
+
+* the function of release 1.2, with the erratum below fixed in the netlist, and every
+  port and its behaviour as the Interface specification gives them;
+* the modes, clocks, uncertainty and derates, the port budgets and the hand-off SDCs,
+  which are written from the same ``integration.sdc`` and ``integration_shift.sdc``;
+* the set of views (GDS, LEF, netlist, and Liberty, SPEF and SDC for func and shift at
+  SS, TT and FF), the supplies, and the grid's structure with its M9 pins;
+* the pin sides and the order of the pins along each edge, which the floorplan check
+  compares with release 1.0's: ingest on the west edge in the band between the macro
+  rows, egress on the east edge, and APB, soft-read request, clocks, resets and scan on
+  the south edge east of slot 0's macros. Only the positions differ, each edge's pins
+  being spread evenly over its span;
+* the 16 scan chains. The order of the flip-flops in each chain follows the derivative's
+  own placement, so the chip's test patterns are made from its own netlist and chain
+  report.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (889 ps)
+     - Derivative
+   * - Outline
+     - 299.700 x 149.850 um, 44,910 um2
+     - 291.060 x 145.530 um, 42,358 um2
+   * - eFuse keep-out
+     - 49.950 um square in the north-east corner, blocked on M1 to M7
+     - none, and M7 straps cross the whole die
+   * - Macro row, west to east
+     - decision, hard, weight 1, weight 0
+     - weight 1, weight 0, hard, decision
+   * - LEF macro, Liberty cell, netlist module
+     - ``ldpc_decoder``
+     - ``ldpc_decoder_rectangle``
+   * - Ingest pins (west edge, M4)
+     - y = 47.916 to 93.900 um
+     - y = 48.012 to 97.548 um
+   * - Egress pins (east edge, M4)
+     - y = 26.412 to 83.148 um, under the keep-out
+     - y = 0.108 to 145.404 um, the whole edge
+   * - South pins (M5)
+     - x = 165.996 to 298.860 um
+     - x = 166.044 to 290.940 um
+   * - core_clk latency at SS, TT, FF (views, midpoint of the mean early and late
+       register arrival)
+     - 229.3, 179.5, 153.9 ps
+     - 243.0, 188.0, 158.9 ps
+   * - core_clk register arrivals at SS, early and late
+     - 196.3 to 223.8, 227.8 to 262.4 ps
+     - 191.6 to 234.4, 222.2 to 276.7 ps
+   * - SRAM clock pins at SS, late
+     - 191.4 to 218.6 ps
+     - 200.0 to 238.9 ps
+   * - apb_clk latency at SS, TT, FF
+     - 156.8, 121.9, 104.0 ps
+     - 134.4, 104.5, 89.6 ps
+   * - core_clk ``minimum_period`` of the views at SS, TT, FF (an estimate, on the SRAM's
+       typical view)
+     - 879.1, 632.5, 502.0 ps
+     - 878.9, 646.8, 521.5 ps
+   * - Power at TT on the workload (sign-off, hand-off layout), leakage
+     - 72.7 mW, 1.085 mW
+     - 73.1 mW, 1.088 mW
+   * - Vt mix of the hand-off layout (SLVT, LVT, RVT)
+     - 1.3, 14.4, 84.3%
+     - 1.4, 12.8, 85.8%
+
+Inside the block the derivative's recovered layout keeps +7.4 ps of setup at SS and
++4.4 ps of hold at FF in func at sign-off (run ``rect_recovered_record``), with the same
+uncertainty and derates. A chip balances its tree against the derivative's own latency,
+14 ps later at SS than release 1.2's, and takes the derivative's Liberty, SDC and SPEF
+files for its seven instances. The views passed ``make OUTLINE=rectangle check-handoff``
+against the derivative's own DEF (805 items; largest Liberty gap 0.53 ps, at SS) and
+``check-handoff-sdc`` (2,647 items in func and 2,655 in shift, no gap).
 
 Errata
 ======

@@ -704,10 +704,15 @@ from x = 0 to 164.8 um, with channels of 15.9 um between the weight macros
 and between the hard and decision macros. The band between the rows is
 51.9 um high. The syndrome bank, the rotators, the flip pipeline and the
 weight monitor take the full height east of the rows, 126.2 um wide, with
-the bit axis along the layers of the rotators' long wires. The egress pins
-use the whole east edge, the ingest pins stay on the west edge inside the
-band, and the APB, soft-read request, clock, reset and scan pins are on the
-south edge east of slot 0's row.
+the bit axis along the layers of the rotators' long wires. The pins keep
+release 1.0's sides and their order along each edge, which
+``flow/pin_order_release_1_0.txt`` holds, and each edge's pins are spread
+evenly over the free tracks of their span. The egress pins use the whole east
+edge, the ingest pins stay on the west edge inside the band, and the APB,
+soft-read request, clock, reset and scan pins are on the south edge east of
+slot 0's row, clear of the M5 straps. With release 1.0's pin order the placed
+WNS is -39.0 ps and the global route ends without overflow (run record
+"Rectangle derivative", run ``rect_route3``).
 
 Power grid
 ----------
@@ -726,7 +731,9 @@ keeps back the same margin, until the difference between the flow's and the
 sign-off's hold slack has been measured endpoint by endpoint on one
 database. The margin then becomes the largest difference, in the flow and
 the recovery alike, so that the recovery cannot spend slack that the
-sign-off does not see.
+sign-off does not see. On the first routed derivative the flow read at most
+7.7 ps more hold slack than the sign-off over the ends within 50 ps of a miss
+(``make hold-compare``, run ``rect_hold_compare``), so the margin is 8 ps.
 
 Leakage recovery
 ================

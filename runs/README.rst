@@ -233,6 +233,67 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 10 and 1 (closed layouts)
      - 0 (router), sign-off DRC passed on all six
      - the layouts of the records, byte-identical DEFs
+   * - ``release_layouts_1``, ``release_layouts_2`` (commits ``cb1ed28`` and ``25e5198``)
+     - ``make check-release-layouts`` after the shared scripts changed for the rectangle
+       derivative: releases 1.0 to 1.2 rebuilt, six DEFs equal to
+       ``release_layouts.sha256``
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``drc_handoff_fast`` (commit ``8236e3c``)
+     - ``make GRADE=fast drc-seeds-handoff``: seeds 2 to 6 on the grade's ECO GDS, each
+       ``PASS drc``
+     - not timed
+     - not timed
+     - not timed
+     - unchanged
+     - 230 of 450 windows checked, none with a violation
+     - unchanged
+   * - ``rect_row_A`` to ``rect_row_E`` (rectangle derivative, candidate rows)
+     - placed, stitched, legalized; clock tree and global route for B to E
+     - -88.6, -3.3, -26.0, -6.1, -34.0 (placed)
+     - -5,878.4, -6.1, -42.1, -10.2, -420.9 (placed)
+     - not timed
+     - not reached, 8, 0, 3, 4 (final global route)
+     - not run
+     - not recorded
+   * - ``rect_route1`` (row C, 10 ps hold margin)
+     - routed, whole sign-off (failed only the record check, no row yet)
+     - 47.9 (sign-off, func SS)
+     - 0.0
+     - 7.6 (sign-off, FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,115.7 (sign-off)
+   * - ``rect_route2`` (8 ps hold margin) and ``rect_mouth``, ``rect_wide``
+     - routed, whole sign-offs of the closed and recovered layouts ``SIGNOFF PASS``; the
+       two trials through global route
+     - 48.4 and 14.9 (sign-off, func SS)
+     - 0.0
+     - 5.6 and 5.2 (sign-off, FF)
+     - 2, and 1 with 21.6 um channels
+     - 0 (router), sign-off DRC passed
+     - 9,114.7 (sign-off)
+   * - ``rect_route3`` (release 1.0's pin order)
+     - routed, whole sign-off ``SIGNOFF FAIL`` on clock slew (74.9 ps at TT)
+     - 59.0 (sign-off, func SS); -39.0 placed
+     - 0.0
+     - 6.9 (sign-off, FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,103.9 (sign-off)
+   * - ``rect_closed_record``, ``rect_recovered_record`` (``rect_route4``, port register
+       groups split at 60 um)
+     - routed, whole sign-offs ``SIGNOFF PASS`` with ``--record``, own checks, views
+     - 46.0 and 7.4 (sign-off, func SS); -39.0 placed
+     - 0.0
+     - 4.8 and 4.4 (sign-off, FF)
+     - 0
+     - 0 (router), sign-off DRC passed; 230 of 450 windows clean on the recovered GDS (``rect_drc_recovered``)
+     - 9,098.4 (sign-off)
 
 Records
 =======
@@ -262,8 +323,8 @@ Records
   and the trials at placement.
 * ``closure.rst``: the clean ``make signoff`` of both layouts, the DRC windows of six
   draws, and the outcome of each open class.
-* ``signoff.csv``: the main figures of run ``closed_record``, written by ``signoff run
-  --record``.
+* ``signoff.csv``: the main figures of each configuration's record run, written by
+  ``signoff run --record``.
 * ``handoff_views.rst``: the hand-off views of the ``rtl_freeze`` layout, their check, the
   nominal delay arcs of the Liberty view, and the check on bad views.
 * ``leakage_recovery.rst``: the threshold swaps on the closed layout of ``rtl_freeze``, the
@@ -277,3 +338,14 @@ Records
   RTL, the fix, the cone and the two gates, the timing before and after, what changed, the
   trials that were not kept, the sign-off runs, the DRC of the changed windows and the
   views.
+* ``bench_gaps.rst``: the two gaps of the patched testbench closed by directed cases, and
+  the bad inputs that each new check failed on.
+* ``rectangle.rst``: the rectangle derivative of release 2.0: its outline, the candidate
+  macro rows, the first route, the hold margin from the endpoint comparison, the global
+  route with that margin, release 1.0's pin order, the closed and recovered layouts,
+  their own checks, the views and the DRC draws.
+* ``release_layouts.sha256`` and ``rectangle_layouts.sha256``: the SHA-256 sums of the
+  six DEFs of releases 1.0 to 1.2 and of the derivative's two, which ``make
+  check-release-layouts`` and a clean run compare.
+* ``routed_rectangle.png``: the routed derivative, written by ``make OUTLINE=rectangle
+  routed-image``.

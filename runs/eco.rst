@@ -481,3 +481,25 @@ On that build, at the same commit and with an empty HOME, ``make release`` (run
 
     SIGNOFF PASS ldpc_decoder_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS ldpc_decoder_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+More DRC draws on the grade's hand-off GDS (run ``drc_handoff_fast``)
+=====================================================================
+
+The 1.2 GHz grade's hand-off GDS is its ECO layout, on which only the sign-off's own draw
+and the three draws that hold the changed windows had run. ``make GRADE=fast
+drc-seeds-handoff`` drew seeds 2 to 6 on it, the draws that release 1.0's recovered GDS
+had, at commit ``8236e3c`` on the ECO layout of run ``eco_clean_whole``. Each seed
+ended ``PASS  drc  3 of 3 items passed`` in 1,075 to 1,120 s, and the window report
+(``drc_windows_handoff.rpt``) reads:
+
+::
+
+    covered 230 of 450 windows
+    logic and channels: 220 of 355 windows checked
+    over an SRAM: 9 of 70 windows checked
+    in the keep-out: 1 of 25 windows checked
+    changed windows: 11 of 11 checked
+
+None of the 230 windows has a violation. The 135 logic windows left lie mostly along the
+north and south edges and in the SRAM channels, as on release 1.0's GDS, and 61 of the 70
+windows over the SRAMs and 24 of the 25 in the keep-out are unchecked.

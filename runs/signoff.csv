@@ -89,3 +89,33 @@ ldpc_decoder_recovered,setup_slack_ns,0.013647
 ldpc_decoder_recovered,synth_cells,54842
 ldpc_decoder_recovered,timed_endpoints,41568
 ldpc_decoder_recovered,wire_length_um,881259
+ldpc_decoder_rectangle,bench_cycles,656
+ldpc_decoder_rectangle,bench_throughput_mbps,24582
+ldpc_decoder_rectangle,cell_area_um2,9098.37
+ldpc_decoder_rectangle,core_area_um2,42358
+ldpc_decoder_rectangle,die_area_um2,42358
+ldpc_decoder_rectangle,excepted_endpoints,864
+ldpc_decoder_rectangle,exceptions,10
+ldpc_decoder_rectangle,hold_slack_ns,0.004783
+ldpc_decoder_rectangle,max_delays_ns,0.889
+ldpc_decoder_rectangle,period_ns,0.889
+ldpc_decoder_rectangle,power_mw,73.3198
+ldpc_decoder_rectangle,setup_slack_ns,0.045961
+ldpc_decoder_rectangle,synth_cells,54890
+ldpc_decoder_rectangle,timed_endpoints,41568
+ldpc_decoder_rectangle,wire_length_um,862695
+ldpc_decoder_rectangle_recovered,bench_cycles,656
+ldpc_decoder_rectangle_recovered,bench_throughput_mbps,24582
+ldpc_decoder_rectangle_recovered,cell_area_um2,9098.37
+ldpc_decoder_rectangle_recovered,core_area_um2,42358
+ldpc_decoder_rectangle_recovered,die_area_um2,42358
+ldpc_decoder_rectangle_recovered,excepted_endpoints,864
+ldpc_decoder_rectangle_recovered,exceptions,10
+ldpc_decoder_rectangle_recovered,hold_slack_ns,0.004443
+ldpc_decoder_rectangle_recovered,max_delays_ns,0.889
+ldpc_decoder_rectangle_recovered,period_ns,0.889
+ldpc_decoder_rectangle_recovered,power_mw,73.1169
+ldpc_decoder_rectangle_recovered,setup_slack_ns,0.007434
+ldpc_decoder_rectangle_recovered,synth_cells,54890
+ldpc_decoder_rectangle_recovered,timed_endpoints,41568
+ldpc_decoder_rectangle_recovered,wire_length_um,862695
