@@ -285,6 +285,15 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 0
      - 0 (router), sign-off DRC passed
      - 9,103.9 (sign-off)
+   * - ``rect_ci`` (clean clone of ``e88015c``, empty HOME)
+     - ``.ci/run`` with the derivative through global placement, its floorplan self-test and
+       early sign-off: passed in 748 s
+     - -39.0 (placed, derivative)
+     - not recorded
+     - not timed
+     - estimate only
+     - not run
+     - not recorded
    * - ``rect_closed_record``, ``rect_recovered_record`` (``rect_route4``, port register
        groups split at 60 um)
      - routed, whole sign-offs ``SIGNOFF PASS`` with ``--record``, own checks, views

@@ -273,7 +273,7 @@ Every own check of release 1.0's closed layout ran on it and passed:
    * - ``check-vt-share``
      - SLVT 3.7% (2,276 cells), at most 25%
    * - ``check-floorplan``, ``check-routed-floorplan`` and the self-test
-     - 1,542 and 1,540 passed, 0 missed, with release 1.0's pin order on every edge; the
+     - 1,540 and 1,542 passed, 0 missed, with release 1.0's pin order on every edge; the
        self-test failed on its three bad inputs
    * - ``equivalence``, ``equivalence-routed``
      - EQUIVALENT against the patched RTL, every register paired
@@ -409,3 +409,13 @@ None of the 230 windows has a violation. The 164 logic windows left lie mostly a
 north and south edges, in the channels and in the band west of the decision macros, and
 56 of the 63 windows over the SRAMs are unchecked. The closed GDS has the sign-off's own
 draw of 90 windows, also clean.
+
+CI (run ``rect_ci``)
+====================
+
+``.ci/run`` now also lays out the derivative through global placement (``make
+OUTLINE=rectangle ci-flow``, with the patched synthesis), runs its floorplan self-test and
+the sign-off's early checks of its placed layout. On a clean clone of ``e88015c`` with an
+empty HOME it passed in 748 s, against 653 s for release 1.2's CI (run ``eco_ci``), within
+the 20 minutes that CI is given. The derivative's floorplan check passed
+1,540 items there and its early sign-off ``SIGNOFF PARTIAL ... 4 passed``.
