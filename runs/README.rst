@@ -285,6 +285,15 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 0
      - 0 (router), sign-off DRC passed
      - 9,103.9 (sign-off)
+   * - ``rect_release_preview`` (build of the records, commit ``83ac0a2``)
+     - ``make OUTLINE=rectangle release``: ``signoff run --release``, ``SIGNOFF PASS``, 30
+       passed, records compared, 856 s
+     - 7.4 (sign-off, func SS)
+     - 0.0
+     - 4.4 (sign-off, FF)
+     - no rerouting
+     - sign-off DRC passed
+     - 9,098.4 (sign-off)
    * - ``rect_ci`` (clean clone of ``e88015c``, empty HOME)
      - ``.ci/run`` with the derivative through global placement, its floorplan self-test and
        early sign-off: passed in 748 s

@@ -419,3 +419,17 @@ the sign-off's early checks of its placed layout. On a clean clone of ``e88015c`
 empty HOME it passed in 748 s, against 653 s for release 1.2's CI (run ``eco_ci``), within
 the 20 minutes that CI is given. The derivative's floorplan check passed
 1,540 items there and its early sign-off ``SIGNOFF PARTIAL ... 4 passed``.
+
+Release bars on the record build (run ``rect_release_preview``)
+===============================================================
+
+``make OUTLINE=rectangle release`` on the build of the records, at ``83ac0a2``, ran
+``signoff run --release`` on the recovered configuration in 856 s, with the records
+compared:
+
+::
+
+    SIGNOFF PASS ldpc_decoder_rectangle_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+This is not release 2.0, which follows a clean ``make signoff`` of all eight
+configurations; that run has not been made.
