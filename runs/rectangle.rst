@@ -58,7 +58,7 @@ to D kept the 10 ps hold margin of the time, and row E was run with 8 ps.
      - D (MY), H (R0), W1 (MY), W0 (R0)
      - 164.8
      - -88.6, -5,878.4
-     - P stage inputs, 240 ends
+     - P stage inputs, 130 ends (240 in all)
      - 299
      - not reached
      - 2,020, 1,793
