@@ -294,6 +294,16 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - no rerouting
      - sign-off DRC passed
      - 9,098.4 (sign-off)
+   * - ``rect_clean`` (clean clone of ``8e9d0e0``, empty ``build/`` and HOME)
+     - ``make OUTLINE=rectangle signoff THREADS=8``, 2,476 s, exit 0: both DEFs
+       byte-identical to the records, both whole sign-offs ``SIGNOFF PASS`` with records
+       compared, every own check passed
+     - 46.0 and 7.4 (sign-off, func SS)
+     - 0.0
+     - 4.8 and 4.4 (sign-off, FF)
+     - 0
+     - 0 (router), sign-off DRC passed
+     - 9,098.4 (sign-off)
    * - ``rect_ci`` (clean clone of ``e88015c``, empty HOME)
      - ``.ci/run`` with the derivative through global placement, its floorplan self-test and
        early sign-off: passed in 748 s

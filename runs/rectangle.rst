@@ -433,3 +433,23 @@ compared:
 
 This is not release 2.0, which follows a clean ``make signoff`` of all eight
 configurations; that run has not been made.
+
+Derivative alone from a clean checkout (run ``rect_clean``)
+===========================================================
+
+``make OUTLINE=rectangle signoff THREADS=8`` on a clean clone of ``8e9d0e0``, with an
+empty ``build/`` and HOME, wrote the patched sources, synthesized them, laid the
+derivative out, signed off both layouts whole and ran every own check, the views and
+their checks, and exited 0 in 2,476 s. Both DEFs are byte-identical to those of the
+records (``rectangle_layouts.sha256``), and both sign-offs compared their records:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldpc_decoder_rectangle: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ldpc_decoder_rectangle_recovered: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone, so it is not applicable there. The
+derivative adds about 2,500 s to the 11,709 to 13,171 s of release 1.2's six
+configurations, so the clean ``make signoff`` of all eight is expected near 14,200 to
+15,700 s, within the five hours it is given. That run has not been made.
