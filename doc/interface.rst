@@ -185,19 +185,19 @@ n + 1 against the state of that cycle, and either stored or dropped.
 Frames of different (slot, plane) pairs may interleave beat by beat. A frame
 ends with its TLAST or its 128th beat, whichever comes first, and a TLAST on
 any other beat than the 128th, or a 128th beat without TLAST, counts as a
-framing error. A frame that ends early still counts as complete.
+framing error. A framing error is counted only when the beat that ends the
+frame is stored. A frame that ends early still counts as complete.
 
-The macros have no write mask, so a word is always written whole. A frame
-that ends early on an odd column leaves the columns after it with stale
-data. One that ends on an even column 2m writes that column into both halves
-of its word: column 2m + 1 of hard data takes a copy of column 2m, and column
-2m + 1 of a soft plane takes the column held for the word, which is the
-plane's own column 2m unless the other soft plane ends a word in the next
-cycle. The columns after 2m + 1 keep stale data. In both cases the columns
-that the frame did not give hold no data of the codeword, so the decode of
-such a codeword is of no use, whatever the copy holds. The framing error is
-counted and sets its sticky STATUS bit, which is how the controller learns
-that a frame was cut short.
+The macros have no write mask, so a word is always written whole. A frame that
+ends early on an odd column leaves the columns after it with stale data. One
+that ends on an even column 2m writes that column into both halves of its
+word: column 2m + 1 of hard data takes a copy of column 2m, and column 2m + 1
+of a soft plane takes a copy of column 2m, or undefined data if the other soft
+plane ends a word in the next cycle. The columns after 2m + 1 keep stale data.
+In both cases the columns that the frame did not give hold no data of the
+codeword, so the decode of such a codeword is of no use, whatever the copy
+holds. The framing error is counted and sets its sticky STATUS bit, which is
+how the controller learns that a frame was cut short.
 
 Hard data (plane 0) for slot s:
 
@@ -210,7 +210,8 @@ its tag is the decoding codeword's, the codeword's soft request was
 transferred in the cycle of the beat or earlier, the decode has not ended,
 and that plane of the codeword is not complete. Every other soft beat is dropped. A plane-3
 beat is always dropped. Every dropped beat is counted, and sets a sticky
-status bit.
+status bit. A tag must not be reused in a slot while soft data for an earlier
+codeword with that tag can still arrive.
 
 Both soft planes are complete at a sample held in cycle c when the last beat
 of each was transferred in cycle c - 2 or earlier.
@@ -228,12 +229,13 @@ credit; from the next cycle on a load is accepted.
 Egress
 ======
 
-A frame is 112 beats, beat b holding decided column b (bits 0 to 111 of
-that column are tdata 127:0 in bit order), TLAST on beat 111, and the same
-status in TUSER on every beat. Codewords leave in the order that they were
-loaded. egr_axis_tvalid, tdata, tuser and tlast come from registers, and
-egr_axis_tready feeds only registers. A beat, once valid, holds its content
-until it is transferred.
+A frame is 112 beats, beat b holding decided column b (tdata bit i is bit i
+of the column), TLAST on beat 111, and the same status in TUSER on every beat.
+Codewords leave in the order in which their hard frames ended. The first beat
+is valid in cycle E + 9 after a decode that ends in cycle E, unless an earlier
+frame is still being sent. egr_axis_tvalid, tdata, tuser and tlast come from
+registers, and egr_axis_tready feeds only registers. A beat, once valid,
+holds its content until it is transferred.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +354,8 @@ ignored without an error.
      - APPLY
      - W, R
      - write: bit 0 applies the bundle, bit 1 clears the core's counters
-       and sticky status; read: bit 0 a bundle transfer is in progress
+       and sticky status; read: bit 0 a bundle or a counter clear is being
+       sent to the core
      - 0
    * - 0x020
      - STATUS
@@ -380,7 +383,8 @@ ignored without an error.
 Unused bits read 0. Counters are 16 bits and wrap. STATUS and the counters
 live in the core and are copied to the register file by a snapshot
 handshake that runs continuously, so a read returns values at most 16
-apb_clk cycles old.
+apb_clk cycles old. After an APB reset they read 0 until the first snapshot,
+which comes within 16 apb_clk cycles of the release of apb_rst_n.
 
 Configuration bundle
 --------------------
@@ -392,8 +396,11 @@ bundle received in cycle n as active for every decode that starts in cycle
 n + 1 or later, so each codeword is decoded with one whole bundle, the old
 or the new. If several bundles arrive before a decode starts, the last one
 is taken. An APPLY written while a transfer is in progress updates the
-applied copy at once and is sent when the transfer ends. A counter event in
-the cycle of a clear is counted after the clear.
+applied copy at once and is sent when the transfer ends. A bundle or a clear
+reaches the core, and APPLY bit 0 reads 0 again, within 16 apb_clk cycles of
+the last write to APPLY while the core is out of reset. A counter event in the
+cycle of a clear is counted after the clear. A counter clear that has not
+reached the core when an APB reset takes effect may be lost.
 
 Resets
 ======
@@ -417,8 +424,9 @@ Resets
      - 4 apb_clk cycles
      - apb_pready low from the second apb_clk edge after assertion; registers
        and applied copy return to their defaults
-     - internal reset ends on the second edge; a waiting access completes;
-       a pending bundle request from the core is answered
+     - internal reset ends on the second edge; a waiting access completes,
+       a read with the register's value after the reset; a pending bundle
+       request from the core is answered
 
 Each reset is synchronized in its own domain for assertion and release, so
 a port changes only at an edge of its clock. A reset of one domain alone
