@@ -69,12 +69,12 @@ module ingest_merge (
     beat_last <= ing_axis_tlast;
   end
 
-  // frame positions, advanced by stored beats only
+  // frame positions of each slot and plane, advanced by every beat, stored or dropped
   logic       hard_beat;
   logic       soft_beat;
   logic       soft_plane;
   logic [6:0] hard_count [2];
-  logic [6:0] soft_count [2];
+  logic [6:0] soft_count [2][2];
   logic [6:0] column;
   logic       odd_column;
   logic       frame_end;
@@ -85,7 +85,7 @@ module ingest_merge (
 
   // plane 1 goes to weight 0 and plane 2 to weight 1
   assign soft_plane = beat_plane[1];
-  assign column = (beat_plane == 2'd0) ? hard_count[beat_slot] : soft_count[soft_plane];
+  assign column = (beat_plane == 2'd0) ? hard_count[beat_slot] : soft_count[beat_slot][soft_plane];
   assign odd_column = column[0];
   assign frame_end = beat_last | (column == 7'd127);
 
@@ -106,9 +106,10 @@ module ingest_merge (
       loading <= 2'b00;
       hard_count[0] <= 7'd0;
       hard_count[1] <= 7'd0;
-    end else if (hard_store) begin
-      loading[beat_slot] <= ~frame_end;
+    end else if (hard_beat) begin
       hard_count[beat_slot] <= frame_end ? 7'd0 : column + 7'd1;
+      if (hard_store)
+        loading[beat_slot] <= ~frame_end;
     end
   end
 
@@ -143,6 +144,8 @@ module ingest_merge (
 
   // a frame that ends on an even column writes that column into both halves
   // of its word, so the odd column of the word is not kept
+  // a load that starts on an odd column writes whatever the staging register
+  // holds as the even column of its first word
   logic hard_word;
 
   assign hard_word = hard_store & (odd_column | frame_end);
@@ -181,11 +184,12 @@ module ingest_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (rst | ~soft_open) begin
-      soft_count[0] <= 7'd0;
-      soft_count[1] <= 7'd0;
-    end else if (soft_store) begin
-      soft_count[soft_plane] <= frame_end ? 7'd0 : column + 7'd1;
+    if (rst) begin
+      for (int slot = 0; slot < 2; slot++)
+        for (int plane = 0; plane < 2; plane++)
+          soft_count[slot][plane] <= 7'd0;
+    end else if (soft_beat) begin
+      soft_count[beat_slot][soft_plane] <= frame_end ? 7'd0 : column + 7'd1;
     end
   end
 
