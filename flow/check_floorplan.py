@@ -438,6 +438,20 @@ def main():
         for edge, pins in wanted.items():
             result.check(found[edge] == pins, "pins", f"{edge} edge: {len(found[edge])} pins in the order of {order_file}")
 
+    # pin places kept from release 1.0
+    place_file = settings.get("pin_place_file", "").strip('"')
+    if place_file:
+        from pin_order import pin_places, read_places
+        wanted = read_places(pathlib.Path(args.settings[0]).parent / place_file)
+        found = pin_places(args.def_file)
+        moved = sorted(name for name in wanted if found.get(name) is None
+                       or found[name][0] != wanted[name][0]
+                       or any(abs(got - want) > 0.0005 for got, want in zip(found[name][1:], wanted[name][1:])))
+        extra = sorted(set(found) - set(wanted))
+        result.check(not moved and not extra, "pins",
+                     f"{len(found)} pins at the places of {place_file}, {len(moved)} moved {moved[:3]}, "
+                     f"{len(extra)} not listed {extra[:3]}")
+
     # routing layers
     result.check(settings["signal_layers"] == "M2-M7", "routing", f"signal layers {settings['signal_layers']}")
     upper = [pin["name"] for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")

@@ -161,7 +161,20 @@ foreach net {VDD VSS} {
     }
 }
 puts "floorplan: [expr {[llength $excluded] / 2}] strap spans excluded from the south pins"
-if {$pin_order_file eq ""} {
+if {$pin_place_file ne ""} {
+    # The block keeps release 1.0's pin places, so that a chip built around them takes a new
+    # layout without a change at the top.
+    set channel [open $flow_dir/$pin_place_file]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [llength $line] != 6} continue
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr count
+    }
+    close $channel
+    puts "floorplan: $count pins at release 1.0's places"
+} elseif {$pin_order_file eq ""} {
     place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer {*}$excluded
 } else {
     # An outline keeps release 1.0's order of the pins along every edge: each edge's pins

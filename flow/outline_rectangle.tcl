@@ -11,6 +11,7 @@ set outline_fit smallest
 
 # pins along each edge in release 1.0's order, written by flow/pin_order.py from release
 # 1.0's floorplan
+set pin_place_file ""
 set pin_order_file pin_order_release_1_0.txt
 
 # macro rows tried at placement, each as its plane order and the planes that a channel

@@ -27,6 +27,43 @@ def edge_orders(path):
     return {edge: [pin for _, pin in sorted(pins)] for edge, pins in edges.items()}
 
 
+def pin_places(path):
+    """Layer, centre and size in um of each signal pin of a DEF, by name."""
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not units or not section:
+        sys.exit(f"pin_order: no units or no PINS section in {path}")
+    dbu = int(units.group(1))
+    places = {}
+    for statement in section.group(1).split(";"):
+        name = re.search(r"- (\S+)", statement)
+        if not name or re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\b", statement)
+        if not shape or not place:
+            sys.exit(f"pin_order: pin {name.group(1)} has no shape or is not placed upright in {path}")
+        x0, y0, x1, y1 = (int(value) for value in shape.group(2, 3, 4, 5))
+        x, y = int(place.group(1)), int(place.group(2))
+        places[name.group(1).replace("\\", "")] = (shape.group(1), (x + (x0 + x1) / 2) / dbu, (y + (y0 + y1) / 2) / dbu,
+                                                     (x1 - x0) / dbu, (y1 - y0) / dbu)
+    return places
+
+
+def read_places(path):
+    """Pin places from a file of this script."""
+    places = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            sys.exit(f"pin_order: line not understood in {path}: {line.strip()}")
+        places[fields[0]] = (fields[1], *(float(value) for value in fields[2:]))
+    return places
+
+
 def read_order(path):
     """Pins by edge, in order, from a file of this script."""
     wanted = {"west": [], "east": [], "south": [], "north": []}
@@ -44,7 +81,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="the DEF whose pin order is written or compared")
     parser.add_argument("--compare", metavar="ORDER", help="fail unless the DEF's order equals this file's")
+    parser.add_argument("--places", action="store_true", help="write each pin's layer, centre and size instead")
     args = parser.parse_args()
+
+    if args.places:
+        print(f"# signal pins with layer, centre x and y, width and height in um, written by")
+        print(f"# flow/pin_order.py --places from {args.def_file}")
+        for name, (layer, x, y, width, height) in sorted(pin_places(args.def_file).items()):
+            print(f"{name} {layer} {x:.3f} {y:.3f} {width:.3f} {height:.3f}")
+        return
 
     orders = edge_orders(args.def_file)
     if not args.compare:

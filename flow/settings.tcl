@@ -31,8 +31,9 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # pins
 set pin_hor_layer M4
 set pin_ver_layer M5
-# a file in flow/ that fixes the order of the pins along each edge, or empty to let the
-# pin placer choose it
+# a file in flow/ that fixes each pin's place, or one that fixes only their order along
+# each edge; with neither, the pin placer chooses
+set pin_place_file pin_places_release_1_0.txt
 set pin_order_file ""
 
 # routing
