@@ -52,8 +52,8 @@
   "top": "ldpc_decoder_tb",
   "files": [
    "tb/models/fakeram7_64x256.sv",
-   "tb/ldpc_tb_pkg.sv",
-   "tb/ldpc_decoder_tb.sv"
+   "build/bench/tb/ldpc_tb_pkg.sv",
+   "build/bench/tb/ldpc_decoder_tb.sv"
   ],
   "inc": [
    "rtl"

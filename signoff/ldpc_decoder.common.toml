@@ -44,3 +44,12 @@ reason = "each reset input reaches only the two-flop synchronizer of its own clo
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register field uses write data bits 31:28"
+
+# faults that the project's testbench must catch
+[[fault]]
+patch = "tests/faults/ingest_stored_positions.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/soft_request_kept.patch"
+fails = "bench"

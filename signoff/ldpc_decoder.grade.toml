@@ -1,3 +1,3 @@
 include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml", "signoff/ldpc_decoder.modes.toml"]
 
-# release 1.0 at 889 ps, shared by the closed and the recovered layout
+# the block at 889 ps, shared by the closed and the recovered layout

@@ -1,4 +1,4 @@
-# the modes and scan and shift port budgets at 889 ps, shared by release 1.0 and the
+# the modes and scan and shift port budgets at 889 ps, shared by the block with the keep-out and the
 # rectangle derivative
 
 [[mode]]

@@ -1,6 +1,6 @@
 include = ["signoff/ldpc_decoder_fast.limits.toml", "signoff/ldpc_decoder.common.toml"]
 
-# the 1.2 GHz grade at 833 ps (release 1.1): the settings that follow the speed grade, shared
+# the 1.2 GHz grade at 833 ps: the settings that follow the speed grade, shared
 # by the closed and the recovered layout; each core_clk budget keeps its share of the period
 
 [[mode]]

@@ -1,9 +1,9 @@
 include = "signoff/ldpc_decoder_rectangle.grade.toml"
-design = "designs/ldpc_decoder_rectangle.json"
+design = "design.json"
 
 # the closed layout of the derivative after the leakage recovery of flow/recover.tcl
 [files]
-synth = "build/eco/synth/ldpc_decoder.v"
+synth = "build/synth/ldpc_decoder.v"
 def = "build/rectangle/results/7_recover.def"
 gds = "build/rectangle/results/7_recover.gds"
 
