@@ -182,8 +182,10 @@ reset, until the core holds a configuration bundle. The block never refuses a
 beat because of its TUSER. A beat transferred in cycle n is judged in cycle
 n + 1 against the state of that cycle, and either stored or dropped.
 
-Frames of different (slot, plane) pairs may interleave beat by beat. A frame
-ends with its TLAST or its 128th beat, whichever comes first, and a TLAST on
+Frames of different (slot, plane) pairs may interleave beat by beat. Each
+pair keeps its own frame position, which every beat of the pair advances,
+stored or dropped, so a stored beat is written at the column of its own beat
+number. A frame ends with its TLAST or its 128th beat, whichever comes first, and a TLAST on
 any other beat than the 128th, or a 128th beat without TLAST, counts as a
 framing error. A framing error is counted only when the beat that ends the
 frame is stored. A frame that ends early still counts as complete.
@@ -198,6 +200,10 @@ In both cases the columns that the frame did not give hold no data of the
 codeword, so the decode of such a codeword is of no use, whatever the copy
 holds. The framing error is counted and sets its sticky STATUS bit, which is
 how the controller learns that a frame was cut short.
+
+A frame whose first stored beat has an odd column 2m + 1, because the beats
+before it were dropped, writes undefined data as column 2m of that word. The
+columns before 2m keep what they held.
 
 Hard data (plane 0) for slot s:
 
