@@ -32,10 +32,6 @@ if {[info exists ::env(FLOW_ROW)] && $::env(FLOW_ROW) ne ""} {
 }
 
 # clock tree and global route
-# With release 1.0's pin order the ingest pins spread over the whole band, and one group
-# of port registers on one buffer read 74.9 ps of clock slew at TT at sign-off (limit
-# 60 ps), as in the 1.2 GHz grade, so the groups are split as there.
-set port_group_span 60
 # On the first routed derivative the flow's extraction read hold at FF at most 7.7 ps above
 # sign-off's, endpoint by endpoint over the ends under 50 ps, so the margin follows it.
 set hold_margin 8

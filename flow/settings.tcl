@@ -92,7 +92,10 @@ set sram_wire_delay 1.5
 set sram_clock_tries 6
 # widest group of port registers on one clock buffer, in um; 0 keeps the groups of a
 # one-axis sort as they are
-set port_group_span 0
+# The placement spreads the ingest registers over a band about 145 um wide, and a group of
+# 24 on one buffer read 74 to 78 ps of clock slew at SS (limit 60 ps) in the 1.2 GHz grade,
+# on the derivative's die and on the 889 ps layout of the mended RTL.
+set port_group_span 60
 
 # global route
 set case_ports {scan_en test_mode}
