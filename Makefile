@@ -410,7 +410,7 @@ check-grade-pins: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
 # it must fail on a pin moved by one track
 check-grade-pins-selftest: $(RESULTS)/6_route.odb $(BASE_ROUTED_DEF)
 	mkdir -p $(BUILD)/selftest
-	awk '$$1 == "-" && $$2 == "apb_clk" { moved = 1 } moved && $$1 == "+" && $$2 == "PLACED" { $$4 += 48; moved = 0 } \
+	awk '$$1 == "-" && $$2 == "apb_clk" { moved = 1 } moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 += 48; moved = 0 } \
 	    { print }' $(RESULTS)/6_route.def > $(BUILD)/selftest/moved_pin.def
 	! cmp -s $(RESULTS)/6_route.def $(BUILD)/selftest/moved_pin.def
 	! python3 flow/check_handoff.py same-pins --reference $(BASE_ROUTED_DEF) --def $(BUILD)/selftest/moved_pin.def \
@@ -558,17 +558,6 @@ locked-bench: $(LOCKED_BENCH_MISSES)
 	    fi; \
 	done < $(LOCKED_BENCH).runs; exit $$status
 
-# The hand-off LEF must equal release 1.0's, which releases 1.1 and 1.2 kept. The abstract
-# holds only the outline and the pins, so its sum shows any pin moved.
-RELEASE_LEF_SUM = runs/release_lef.sha256
-check-release-lef: $(HANDOFF)/$(VIEW).lef
-	sed 's|  .*|  $(HANDOFF)/$(VIEW).lef|' $(RELEASE_LEF_SUM) | sha256sum --strict -c
-	mkdir -p $(BUILD)/selftest
-	awk '/PIN sreq_ready/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); moved = 0 } { print }' \
-	    $(HANDOFF)/$(VIEW).lef > $(BUILD)/selftest/release_moved_pin.lef
-	! sed 's|  .*|  $(BUILD)/selftest/release_moved_pin.lef|' $(RELEASE_LEF_SUM) | sha256sum --strict -c > /dev/null 2>&1 \
-	    && echo "check-release-lef: a pin moved by one track is told apart"
-
 # hand-off views of the final layout
 HANDOFF_STAGE ?= 7_recover
 # a chip holds both outlines, so an outline's macro, cell and module take the view's name
@@ -606,6 +595,17 @@ $(HANDOFF)/$(VIEW).lef $(HANDOFF)/$(VIEW).v &: $(HANDOFF_DB) flow/abstract.tcl
 	mkdir -p $(HANDOFF) $(LOGS)
 	env HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=$(VIEW) HANDOFF_CELL=$(VIEW_CELL) \
 	    $(call layout,flow/abstract.tcl,$(LOGS)/12_abstract.log)
+
+# The hand-off LEF must equal release 1.0's, which releases 1.1 and 1.2 kept. The abstract
+# holds only the outline and the pins, so its sum shows any pin moved.
+RELEASE_LEF_SUM = runs/release_lef.sha256
+check-release-lef: $(HANDOFF)/$(VIEW).lef
+	sed 's|  .*|  $(HANDOFF)/$(VIEW).lef|' $(RELEASE_LEF_SUM) | sha256sum --strict -c
+	mkdir -p $(BUILD)/selftest
+	awk '/PIN sreq_ready/ { moved = 1 } moved && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.048); moved = 0 } { print }' \
+	    $(HANDOFF)/$(VIEW).lef > $(BUILD)/selftest/release_moved_pin.lef
+	! sed 's|  .*|  $(BUILD)/selftest/release_moved_pin.lef|' $(RELEASE_LEF_SUM) | sha256sum --strict -c > /dev/null 2>&1 \
+	    && echo "check-release-lef: a pin moved by one track is told apart"
 
 # one session for each corner and mode, with that corner's libraries alone; the shift
 # session reads the parasitics that the func session of its corner wrote
