@@ -6,17 +6,17 @@ Integration
 299.700 x 149.850 um with eight ``fakeram7_64x256`` SRAMs, two clocks (core_clk at
 889 ps, apb_clk at 5 ns), one supply pair on M9 and an eFuse keep-out in its north-east
 corner. Release 1.1 adds a 1.2 GHz grade of the same block at 833 ps, whose differences
-are in the section "1.2 GHz grade"; the rest of this manual describes release 1.0. Its ports and their behaviour are given in the Interface specification.
-Release 1.2 is a functional ECO of both grades, given in the section "Errata". Release 2.0
-adds a derivative without the keep-out for the instances away from the eFuse bank, in the
-section "Rectangle derivative".
+are in the section "1.2 GHz grade". Its ports and their behaviour are given in the
+Interface specification. Release 1.2 was a functional ECO of both grades, and release 1.3
+lays both grades out again from the RTL that carries release 1.2's fix and a second one
+(section "Errata"), with the pins and the LEF of release 1.0. The section "Release 1.3"
+gives the figures that changed; the other sections give release 1.0's figures, from the
+runs that they name. A derivative without the keep-out for the instances away from the
+eFuse bank is described in the section "Rectangle derivative"; it is not released.
 
-The views are built by ``make handoff`` into ``build/handoff/``. From release 1.2 on they
-are made from the ECO layout (``build/results/8_eco``), which ``HANDOFF_STAGE`` names in
-the Makefile; releases 1.0 and 1.1 made them from the leakage-recovered layout
-(``build/results/7_recover``). The ECO moves no cell, pin or clock sink, so the clock
-figures below, measured on the recovered layout in run ``closure`` (run record
-"Closure"), hold for both, and the other figures come from the runs that they name.
+The views are built by ``make handoff`` into ``build/handoff/`` from the leakage-recovered
+layout (``build/results/7_recover``), which ``HANDOFF_STAGE`` names in the Makefile.
+Release 1.2 made them from its ECO layout (``build/results/8_eco`` at ``beef9e1``).
 
 Views
 =====
@@ -547,12 +547,93 @@ gap 0.58, 0.40 and 0.30 ps at SS, TT and FF in func, 0.65, 0.39 and 0.30 ps in s
 ``make GRADE=fast check-handoff-sdc`` (872 port budgets a corner in func and 876 in
 shift, no gap).
 
+Release 1.3
+===========
+
+Release 1.3 replaces the views of release 1.2 for both grades. The layouts are built from
+synthesis onward, from the RTL that mends the ingest's frame positions (Errata, "Frame
+whose first beats are dropped") and carries release 1.2's soft-request fix. The figures
+below come from runs ``r13_views`` and ``r13_recovered_record`` (run record "Frame
+positions").
+
+What stays the same for the chip:
+
+* the outline, the keep-out, the supplies and the grid, and every pin: the floorplan
+  places each pin at release 1.0's place, and both grades' LEF abstracts are
+  byte-identical to release 1.0's (``make check-release-lef``);
+* the function and every port's behaviour as the Interface specification gives them,
+  apart from the mended case, which no sender that keeps the specification reaches;
+* the modes, clocks, uncertainty, derates, port budgets and the set of views.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 889 ps, release 1.2
+     - 889 ps, release 1.3
+     - 833 ps, release 1.2
+     - 833 ps, release 1.3
+   * - Netlist, SPEF and Liberty
+     - ECO of release 1.0's layout
+     - new layout, 14 more flip-flops
+     - ECO of release 1.1's layout
+     - new layout, 14 more flip-flops
+   * - core_clk latency at SS, TT, FF (views)
+     - 229.3, 179.5, 153.9 ps
+     - 243.9, 190.0, 162.2 ps
+     - 257.5, 198.8, 167.9 ps
+     - 256.7, 198.9, 168.9 ps
+   * - core_clk register arrivals at SS, early and late
+     - 196.3 to 223.8, 227.8 to 262.4 ps
+     - 208.4 to 234.0, 244.5 to 273.9 ps
+     - 219.1 to 249.3, 252.4 to 286.7 ps
+     - 213.7 to 250.8, 246.0 to 287.1 ps
+   * - SRAM clock pins at SS, late
+     - 191.4 to 218.6 ps
+     - 185.8 to 237.8 ps
+     - 219.3 to 250.5 ps
+     - 208.9 to 231.1 ps
+   * - apb_clk latency at SS, TT, FF
+     - 156.8, 121.9, 104.0 ps
+     - 124.7, 97.5, 83.7 ps
+     - 152.1, 117.9, 100.2 ps
+     - 141.7, 111.1, 95.9 ps
+   * - core_clk ``minimum_period`` of the views at SS, TT, FF (an estimate)
+     - 879.1, 632.5, 502.0 ps
+     - 878.9, 642.5, 511.0 ps
+     - 822.9, 595.3, 479.0 ps
+     - 822.7, 598.8, 483.7 ps
+   * - Power at TT on the workload (sign-off, hand-off layout)
+     - 72.7 mW
+     - 73.7 mW
+     - 77.2 mW
+     - 77.2 mW
+   * - Vt mix of the hand-off layout (SLVT, LVT, RVT)
+     - 1.3, 14.4, 84.3%
+     - 1.4, 12.5, 86.1%
+     - 2.8, 26.9, 70.3%
+     - 2.9, 28.3, 68.9%
+
+A chip balances its tree against the new latencies and takes the new Liberty, SDC and
+SPEF files with the netlist; its test patterns come from the new netlist and chain
+report, since the chains follow the new placement. Inside the block the recovered
+layouts keep +17.3 ps of setup at SS and +7.7 ps of hold at FF in func at 889 ps, and
++16.8 and +8.3 ps at 833 ps (runs ``r13_recovered_record`` and
+``r13_fast_recovered_record``). The views passed ``check-handoff`` (805 items, largest
+Liberty gap 0.87 ps at 889 ps and 1.18 ps at 833 ps) and ``check-handoff-sdc`` (2,647
+items in func and 2,655 in shift) on both grades.
+
 Rectangle derivative
 ====================
 
-Release 2.0 adds ``ldpc_decoder_rectangle`` for the seven decoder instances that do not
-sit under the controller's eFuse bank. The eighth instance, under the bank, keeps release
-1.2's ``ldpc_decoder`` with its keep-out. ``make OUTLINE=rectangle handoff`` builds the
+Release 2.0 is to add ``ldpc_decoder_rectangle`` for the seven decoder instances that do
+not sit under the controller's eFuse bank. The eighth instance, under the bank, keeps
+``ldpc_decoder`` with its keep-out. The derivative is not released: its layouts, built at
+``beef9e1`` from release 1.2's function, still carry the ingest fault of the Errata, and it
+is laid out again from the mended RTL before its release. The figures of this section are
+those of the layouts at ``beef9e1``. ``make OUTLINE=rectangle handoff`` builds the
 derivative's views into ``build/rectangle/handoff/`` from its recovered layout
 (``build/rectangle/results/7_recover``), named ``ldpc_decoder_rectangle*`` as the grade's
 are named after the grade. A chip holds both blocks, so the LEF macro, the Liberty cell
@@ -669,7 +750,30 @@ request rises only while its decode goes on. A request that rises in the cycle i
 its decode ends is still presented and transferred, as before. The ECO adds two gates
 and changes no port, pin, register, scan chain or clock, and the LEF abstract of either
 grade is byte-identical to release 1.0's. Release 1.2's views replace those of the same
-grade whole, since the netlist, SPEF and Liberty files change with the ECO.
+grade whole, since the netlist, SPEF and Liberty files change with the ECO. From release
+1.3 on the fix is part of the RTL that the layouts are built from.
+
+Frame whose first beats are dropped
+-----------------------------------
+
+Releases 1.0 to 1.2 and the rectangle derivative's layouts keep a frame's position from
+its stored beats alone. A frame whose first beats are dropped and whose later beats are
+stored then writes those beats from column 0 instead of at their own columns, and its
+TLAST on beat 127 counts a framing error (STATUS bit 3, COUNT_ERROR 31:16). Two cases
+lead there:
+
+* a soft frame whose first beats arrive before the codeword's soft request is
+  transferred, which the block drops and counts (STATUS bit 2, COUNT_SOFT 31:16),
+* a hard frame whose first beats arrive while its slot is still busy, which the block
+  drops and counts as a load without a credit (STATUS bit 0, COUNT_ERROR 15:0).
+
+The decode then runs on misplaced columns, and its egress frame and status are wrong.
+A sequencer that sends soft data only after it takes the request, and a sender that keeps
+the credit rule, never start such a frame, so the case needs a sender that breaks the
+Interface specification. Release 1.3 mends it in the RTL: each slot and plane keeps its
+own frame position, which every beat advances, stored or dropped (run record "Frame
+positions"). A frame whose first stored beat has an odd column writes undefined data as
+the even column of that word.
 
 Early TLAST on an even column
 -----------------------------

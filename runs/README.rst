@@ -322,6 +322,65 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - 0
      - 0 (router), sign-off DRC passed; 230 of 450 windows clean on the recovered GDS (``rect_drc_recovered``)
      - 9,098.4 (sign-off)
+   * - ``release_layouts_3`` (``beef9e1`` on a new machine)
+     - ``make eco`` and ``make GRADE=fast eco``: releases 1.0 to 1.2 rebuilt, six DEFs equal to
+       ``release_layouts.sha256``; release 1.0's abstract written for ``runs/release_lef.sha256``
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``ingest_reproduce`` (release 1.2's patched RTL with the testbench of ``f4984af``,
+       and the mended RTL with the planted fault with that of ``3c99407``)
+     - the twelve runs: ``+test=errors`` fails in both dropped-beat cases (8 errors, the same
+       lines on both), the other eleven pass; the mended RTL passes all twelve
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - ``ingest_faults_first``, ``ingest_faults`` (RTL ``15431a4``, testbench ``f4984af`` and
+       ``3c99407``)
+     - ``signoff run --only lock,design,bench,faults``: the first failed ``bench`` (a soft word
+       that decodes alike in both placements), the second passed, faults 2 of 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - ``r13_route1`` (RTL ``15431a4``, pins at release 1.0's places)
+     - both grades routed and recovered; own clock-tree check failed at 889 ps (78 sinks over
+       60 ps, worst 77.8 ps)
+     - -41.8 and -82.3 (placed)
+     - -405.2 and -1,017.8 (placed)
+     - not timed
+     - 3 and 2
+     - 0 (router)
+     - not recorded
+   * - ``r13_closed_record``, ``r13_recovered_record``, ``r13_fast_closed_record``,
+       ``r13_fast_recovered_record`` (``r13_route2``, commit ``e7e6c03``: port register groups
+       split at 60 um on every layout)
+     - routed and recovered, whole sign-offs ``SIGNOFF PASS`` with ``--record`` (1,230,
+       1,191, 1,417 and 1,074 s); own checks and views of both grades (``r13_own``,
+       ``r13_views``) passed; the grade's DEFs equal those of ``r13_route1``
+     - 53.9, 17.3, 40.7 and 16.8 (sign-off, func SS); -41.8 and -82.3 placed
+     - 0.0
+     - 9.2, 7.7, 7.8 and 8.3 (sign-off, FF)
+     - 4 and 2
+     - 0 (router), sign-off DRC passed on all four
+     - 9,046.6 and 9,043.2 (sign-off)
+   * - ``r13_ci`` (clean clone of ``052aac1``, empty HOME)
+     - ``.ci/run``: every step passed up to the derivative's floorplan, which stopped
+       because 538 rows would hold the mended netlist (750 s); the derivative then left CI
+     - -41.8 (placed)
+     - not recorded
+     - not timed
+     - estimate only
+     - not run
+     - not recorded
 
 Records
 =======
@@ -377,3 +436,10 @@ Records
   check-release-layouts`` and a clean run compare.
 * ``routed_rectangle.png``: the routed derivative, written by ``make OUTLINE=rectangle
   routed-image``.
+* ``ingest_positions.rst``: release 1.3: the frame-position fault, the mend, the testbench's
+  own faults on the way, the layouts of both grades from the mended RTL, their sign-off and
+  what stays open.
+* ``routed_release_1_3.png``: the routed block of release 1.3 at 889 ps, written by ``make
+  routed-image``.
+* ``release_lef.sha256``: the SHA-256 sum of release 1.0's LEF abstract, written at
+  ``beef9e1`` from the rebuilt recovered layout, which ``make check-release-lef`` compares.
