@@ -204,8 +204,9 @@ check_floorplan = python3 flow/check_floorplan.py --def $(1) --settings $(FLOW_S
 check-floorplan: $(RESULTS)/3_place.odb
 	$(call check_floorplan,$(RESULTS)/3_place.def)
 
-# the floorplan check must fail on a macro turned away from its channel, on another die, and
-# on a keep-out that the outline does not have or a blockage missing from the one it has
+# the floorplan check must fail on a macro turned away from its channel, on another die, on
+# a keep-out that the outline does not have or a blockage missing from the one it has, and
+# on a pin moved from its kept place
 FLIPPED_MACRO = u_slot0.u_decision.u_macro
 WIDER_DIE = $(shell awk 'BEGIN { printf "%.3f x %.3f", $(DIE_WIDTH) + 0.54, $(DIE_HEIGHT) }')
 check-floorplan-selftest: $(RESULTS)/3_place.odb
@@ -224,6 +225,12 @@ check-floorplan-selftest: $(RESULTS)/3_place.odb
 	! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/keepout.def
 	! $(call check_floorplan,$(BUILD)/selftest/keepout.def) > $(BUILD)/selftest/keepout.log 2>&1
 	grep -q "MISS  keep-out: " $(BUILD)/selftest/keepout.log
+	$(if $(PIN_PLACES),awk '$$1 == "-" && $$2 == "apb_clk" { moved = 1 } \
+	    moved && $$1 == "+" && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 += 48; moved = 0 } { print }' \
+	    $(RESULTS)/3_place.def > $(BUILD)/selftest/moved_place.def)
+	$(if $(PIN_PLACES),! cmp -s $(RESULTS)/3_place.def $(BUILD)/selftest/moved_place.def)
+	$(if $(PIN_PLACES),! $(call check_floorplan,$(BUILD)/selftest/moved_place.def) > $(BUILD)/selftest/moved_place.log 2>&1)
+	$(if $(PIN_PLACES),grep -q "MISS  pins: .* 1 moved \['apb_clk'\]" $(BUILD)/selftest/moved_place.log)
 
 # worst setup paths by class at SS: placed with ideal clocks, and routed on the flow's extraction
 path-classes: $(RESULTS)/3_place.odb flow/path_classes.tcl
@@ -453,6 +460,7 @@ endef
 setting = $(shell sed -n 's/^set $(1) //p' $(FLOW_SETTINGS) | tail -1)
 # the pin order that an outline's floorplan keeps, and that its floorplan check compares
 PIN_ORDER = $(addprefix flow/,$(filter-out "",$(call setting,pin_order_file) $(call setting,pin_place_file)))
+PIN_PLACES = $(filter-out "",$(call setting,pin_place_file))
 DIE_WIDTH = $(call setting,die_width)
 DIE_HEIGHT = $(call setting,die_height)
 MACRO = $(call setting,macro_master)

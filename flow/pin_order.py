@@ -4,50 +4,51 @@ import re
 import sys
 
 
-def edge_orders(path):
-    """Signal pins of a DEF by edge, each edge in order of position along it."""
+def signal_pins(path, header):
+    """The DEF's figure named by header, and each signal pin's name and statement."""
     text = open(path).read()
-    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    figure = re.search(header, text)
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    if not die or not section:
-        sys.exit(f"pin_order: no die or no PINS section in {path}")
-    width, height = int(die.group(1)), int(die.group(2))
-    edges = {"west": [], "east": [], "south": [], "north": []}
+    if not figure or not section:
+        sys.exit(f"pin_order: no {header} or no PINS section in {path}")
+    pins = []
     for statement in section.group(1).split(";"):
         name = re.search(r"- (\S+)", statement)
-        if not name or re.search(r"\+ USE (POWER|GROUND)", statement):
-            continue
+        if name and not re.search(r"\+ USE (POWER|GROUND)", statement):
+            pins.append((name.group(1).replace("\\", ""), statement))
+    return figure, pins
+
+
+def edge_orders(path):
+    """Signal pins of a DEF by edge, each edge in order of position along it."""
+    die, pins = signal_pins(path, r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)")
+    width, height = int(die.group(1)), int(die.group(2))
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    for name, statement in pins:
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
         if not place:
-            sys.exit(f"pin_order: pin {name.group(1)} is not placed in {path}")
+            sys.exit(f"pin_order: pin {name} is not placed in {path}")
         x, y = int(place.group(1)), int(place.group(2))
         distance = {"west": x, "east": width - x, "south": y, "north": height - y}
         edge = min(distance, key=distance.get)
-        edges[edge].append((y if edge in ("west", "east") else x, name.group(1).replace("\\", "")))
+        edges[edge].append((y if edge in ("west", "east") else x, name))
     return {edge: [pin for _, pin in sorted(pins)] for edge, pins in edges.items()}
 
 
 def pin_places(path):
     """Layer, centre and size in um of each signal pin of a DEF, by name."""
-    text = open(path).read()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
-    if not units or not section:
-        sys.exit(f"pin_order: no units or no PINS section in {path}")
+    units, pins = signal_pins(path, r"UNITS DISTANCE MICRONS (\d+)")
     dbu = int(units.group(1))
     places = {}
-    for statement in section.group(1).split(";"):
-        name = re.search(r"- (\S+)", statement)
-        if not name or re.search(r"\+ USE (POWER|GROUND)", statement):
-            continue
+    for name, statement in pins:
         shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\b", statement)
         if not shape or not place:
-            sys.exit(f"pin_order: pin {name.group(1)} has no shape or is not placed upright in {path}")
+            sys.exit(f"pin_order: pin {name} has no shape or is not placed upright in {path}")
         x0, y0, x1, y1 = (int(value) for value in shape.group(2, 3, 4, 5))
         x, y = int(place.group(1)), int(place.group(2))
-        places[name.group(1).replace("\\", "")] = (shape.group(1), (x + (x0 + x1) / 2) / dbu, (y + (y0 + y1) / 2) / dbu,
-                                                     (x1 - x0) / dbu, (y1 - y0) / dbu)
+        places[name] = (shape.group(1), (x + (x0 + x1) / 2) / dbu, (y + (y0 + y1) / 2) / dbu,
+                        (x1 - x0) / dbu, (y1 - y0) / dbu)
     return places
 
 
