@@ -175,7 +175,7 @@ column b, tdata bit i is bit i), with TLAST on the last.
    * - 2
      - slot
    * - 10:3
-     - tag, taken from the first beat of a hard frame
+     - tag, taken from the first stored beat of a hard frame
 
 ing_axis_tready is high except while the core is in reset and, after a core
 reset, until the core holds a configuration bundle. The block never refuses a
