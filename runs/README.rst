@@ -381,6 +381,14 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - estimate only
      - not run
      - not recorded
+   * - ``r13_ci2`` (clean clone of ``d1c6065``, empty HOME)
+     - ``.ci/run`` without the derivative, with sign-off's faults check: passed in 497 s
+     - -41.8 (placed)
+     - not recorded
+     - not timed
+     - estimate only
+     - not run
+     - not recorded
 
 Records
 =======
