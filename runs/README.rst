@@ -381,6 +381,17 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - estimate only
      - not run
      - not recorded
+   * - ``r13_clean``, ``r13_release``, ``r13_fast_release`` (clean checkout of ``d148f85``, empty ``build/`` and HOME)
+     - ``make signoff THREADS=8``, 8,660 s, exit 0: four layouts byte-identical to the
+       records, all four whole sign-offs ``SIGNOFF PASS`` with records compared, every own
+       check passed; then ``make release`` (933 s) and ``make release GRADE=fast`` (1,021 s), ``SIGNOFF PASS``, 31 passed each
+     - 53.9, 17.3, 40.7, 16.8 (sign-off, func SS)
+     - 0.0
+     - 9.2, 7.7, 7.8, 8.3 (sign-off, FF)
+     - 4 and 2 (closed layouts)
+     - 0 (router), sign-off DRC passed on all four; 229 of 450 windows clean on each layout
+       at 889 ps
+     - the layouts of the records, byte-identical DEFs
    * - ``r13_ci2`` (clean clone of ``d1c6065``, empty HOME)
      - ``.ci/run`` without the derivative, with sign-off's faults check: passed in 497 s
      - -41.8 (placed)

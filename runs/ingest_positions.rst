@@ -179,8 +179,23 @@ views (run ``r13_views``) passed ``check-handoff`` (805 items, largest gap 0.87 
 1.18 ps), ``check-handoff-sdc`` (2,647 and 2,655 items) and ``check-release-lef`` on both
 grades.
 
-The clean ``make signoff`` of the four configurations and the release runs have not
-been made yet.
+Clean run
+=========
+
+``make signoff THREADS=8`` on a clean checkout of ``d148f85``, with an empty ``build/`` and
+HOME and the lock beside it (run ``r13_clean``), exited 0 in 8,660 s:
+
+* the four DEFs are byte-identical to those of the records,
+* every whole sign-off ended ``SIGNOFF PASS`` with the record compared (17 of 17 items
+  each; 30 passed closed, 31 recovered with ``frozen``),
+* every own check passed, with the equivalence of the placed, routed and recovered
+  netlists of both grades EQUIVALENT, and the views' checks at 805, 2,647 and 2,655 items,
+* the five extra DRC draws on each layout at 889 ps passed, 229 of 450 windows together
+  on each (219 of 355 in the logic, 9 of 70 over the SRAMs, 1 of 25 in the keep-out).
+
+On that build ``make release`` (run ``r13_release``, 933 s) and ``make release GRADE=fast``
+(run ``r13_fast_release``, 1,021 s) each ended ``SIGNOFF PASS``, 31 passed, with nothing
+open. Release 1.3 is signed off.
 
 Open or unchecked
 =================
@@ -192,6 +207,5 @@ Open or unchecked
   does not request at sample 0 on a zero bank at soft level 0.
 * The derivative's layouts are not rebuilt; its outline is derived again from the mended
   netlist when it resumes.
-* DRC beyond sign-off's 90 windows a layout comes from the five extra draws that
-  ``make signoff`` makes on both layouts at 889 ps, in the clean run, which has not been
-  made yet. The grade has sign-off's draw alone.
+* DRC is drawn on 229 of 450 windows of each layout at 889 ps, and on sign-off's 90
+  windows of each of the grade's layouts; the other windows are unchecked.
