@@ -562,7 +562,7 @@ What stays the same for the chip:
   places each pin at release 1.0's place, and both grades' LEF abstracts are
   byte-identical to release 1.0's (``make check-release-lef``);
 * the function and every port's behaviour as the Interface specification gives them,
-  apart from the mended case, which no sender that keeps the specification reaches;
+  apart from the mended case (Errata, "Frame whose first beats are dropped");
 * the modes, clocks, uncertainty, derates, port budgets and the set of views.
 
 What differs:
@@ -769,8 +769,8 @@ lead there:
 
 The decode then runs on misplaced columns, and its egress frame and status are wrong.
 A sequencer that sends soft data only after it takes the request, and a sender that keeps
-the credit rule, never start such a frame, so the case needs a sender that breaks the
-Interface specification. Release 1.3 mends it in the RTL: each slot and plane keeps its
+the credit rule, never start such a frame. The case needs soft data sent before its
+request is taken, or a hard frame begun without its credit. Release 1.3 mends it in the RTL: each slot and plane keeps its
 own frame position, which every beat advances, stored or dropped (run record "Frame
 positions"). A frame whose first stored beat has an odd column writes undefined data as
 the even column of that word.
