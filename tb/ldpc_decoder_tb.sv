@@ -756,9 +756,8 @@ module ldpc_decoder_tb;
       end else if (probe_state == 1) begin
         ready = 1'b0;
         if (egr_axis_tvalid) begin
-          // a hard beat for the slot in the cycle of its last egress beat
+          // a hard beat for the slot in the cycle of its last egress beat, as a whole one-beat frame
           probe = side_frame(-1, FRAME_EXTRA, 0, jobs[probe_job].slot, 8'h5C, 1, cycle + 1);
-          probe.last_beat = -1;
           probe.urgent = 1'b1;
           probe_frame = probe.id;
           extra_frames.push_back(probe);
@@ -1303,17 +1302,13 @@ module ldpc_decoder_tb;
     probe_job = -1;
     expect_frames(start, job_count, "errors");
 
-    // the lone probe beat opens a plane-0 frame of its own if dropped beats are framed, which adds
-    // two framing errors (the load's 128th beat without TLAST and its TLAST on a first beat)
+    // the probe frame ends on its own TLAST and is dropped, so it adds one hard drop and no framing error
     successes = count_results(start, job_count, 1'b1);
     fails = count_results(start, job_count, 1'b0);
     wait_snapshot();
     expect_register(REG_STATUS, {23'd0, 1'b1, 3'b000, fails > 0, 4'b1101}, "STATUS");
     expect_register(REG_COUNT_DECODE, {16'(fails), 16'(successes)}, "COUNT_DECODE");
-    read_register(REG_COUNT_ERROR, value);
-    if (value[15:0] != 16'd1 || (value[31:16] != 16'd2 && value[31:16] != 16'd4))
-      fail($sformatf("COUNT_ERROR reads %08h after the credit-edge beat, 00020001 or 00040001 expected", value));
-    note($sformatf("COUNT_ERROR after the credit-edge beat: %08h", value));
+    expect_register(REG_COUNT_ERROR, {16'd2, 16'd1}, "COUNT_ERROR after the credit-edge beat");
 
     // clear, then one more codeword
     write_register(REG_APPLY, 32'h2);
