@@ -400,6 +400,35 @@ DRC counts the router's markers on the final layout and sign-off's DRC deck.
      - estimate only
      - not run
      - not recorded
+   * - ``locked_revised``, ``locked_revised_bad`` (the testbench of ``d0563f3``)
+     - ``make locked-bench`` with the revised locked testbench and an empty list: all
+       twelve runs pass on the RTL; on an RTL copy that counts a framing error on a
+       dropped ending beat, ``+test=errors`` fails (COUNT_ERROR 00030001) and make exits 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - ``locked_revised_function``, ``locked_revised_function_fast`` (the testbench of
+       ``d0563f3``)
+     - ``signoff run --only lock,design,bench,coverage,mutants,faults`` at 889 ps and
+       ``--only lock,design,bench`` at 833 ps: every check that ran passed, faults 2 of 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - ``locked_ci`` (clean clone of ``c362ac0``, empty HOME)
+     - ``.ci/run`` with ``make locked-bench``: passed in 455 s, the twelve
+       locked runs ``BENCH PASS``
+     - -41.8 (placed)
+     - not recorded
+     - not timed
+     - estimate only
+     - not run
+     - not recorded
 
 Records
 =======
@@ -462,3 +491,5 @@ Records
   routed-image``.
 * ``release_lef.sha256``: the SHA-256 sum of release 1.0's LEF abstract, written at
   ``beef9e1`` from the rebuilt recovered layout, which ``make check-release-lef`` compares.
+* ``locked_bench.rst``: the revised credit-edge case of the locked testbench, the rebased
+  testbench patch, and the runs that retired the locked testbench's listed miss.
